@@ -1,0 +1,17 @@
+# ============================================================================
+# Makefile - build, test and sign-off entry points
+# ============================================================================
+
+SHELL := /bin/bash
+BUILD ?= build
+
+.PHONY: all help
+all: help
+
+help:
+	@echo "make model     reference model and queue sizing"
+	@echo "make bench     testbench runs on the RTL"
+	@echo "make synth     synthesis of rbu_slice and rbu_top"
+	@echo "make place     flow through global placement"
+
+include $(sort $(wildcard mk/*.mk))
