@@ -360,3 +360,25 @@ rises again no earlier than the edge that loads the last ray.
 closed bin, a descriptor or a beat, or has a pulse output high. The top
 enables the slice's clock while ``active``, any input pulse to the slice or
 the slice's reset is high, and in scan shift and test mode.
+
+8 Throughput figure
+===================
+
+The figure ``rays_per_cycle`` is measured on the sustained workload below,
+which is the condition under which the unit is rated.
+
+- Both input ports offer a ray in every cycle, and both output ports are
+  always ready.
+- Each slice has ``BINS`` / 2 live instances, 64 in all at 16 bins. Each ray
+  goes to a live instance chosen uniformly at random.
+- A live instance retires after it has sent four full bins of rays and is
+  replaced by a new instance ID of the same slice, so every bin cycles.
+- ``AGE_LIMIT`` is 1024 cycles.
+- The L1 takes every request at once and answers each after 10 to 30 cycles,
+  uniformly at random, in request order.
+
+``rays_per_cycle`` is the number of ray beats (not header beats) sent on both
+output ports, divided by the cycles of the measurement window. The window
+starts once 2,000 rays have entered and ends 2,000 cycles later. With two
+256-bit ports and two header beats for each bin of ``DEPTH`` rays, the figure
+is bounded by 2 x ``DEPTH`` / (``DEPTH`` + 2), which is 1.78 at 16 bins.
