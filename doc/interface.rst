@@ -136,7 +136,8 @@ so no response crosses a core reset.
 ``l1_rsp_ready`` comes from a flip-flop and is never high while no request
 is outstanding. The unit takes a response only when the slice that closed
 the bin can start its packet, which is when that slice holds no other
-descriptor and has at most two beats of its current packet left to send.
+descriptor and has at most two beats of its current packet left to load
+into its output register.
 The L1 can therefore be held by a busy slice, and every later response waits
 behind it.
 
@@ -260,7 +261,7 @@ closed. Packets of one instance therefore leave in close order.
 ``rst_n`` resets the core: the input ports, slices, descriptor fetch, output
 ports and counters. It is synchronized to ``clk`` in the unit. A core reset
 alone discards every ray, bin, descriptor and packet that the unit holds,
-and keeps the register values. From the fourth rising edge of ``clk`` after
+and keeps the register values. From the fifth rising edge of ``clk`` after
 ``rst_n`` falls until a control set has arrived after ``rst_n`` rises,
 ``ray_inN_ready`` and ``l1_rsp_ready`` are low, and ``l1_req_valid`` and
 ``ray_outN_valid`` are low. After ``rst_n`` rises the register block resends
@@ -329,10 +330,16 @@ Port               Dir  Width  Function
 ``out_header``     out  1      header beat
 ``out_last``       out  1      last ray of the packet
 ``active``         out  1      the slice needs the next clock edge
+``age_limit``      in   15     age limit of the control set in force
 =================  ===  =====  ===================================================
 
 The slice's input queue holds 8 rays, and the top keeps 8 credits for it. A
-credit is spent when the top sends a ray and returned by ``ray_credit``.
+credit is spent when the top sends a ray and returned by ``ray_credit``. A
+ray keeps its queue entry until it has been written into the bin store, so
+the entry is freed, and the credit returned, at the SRAM write.
+
+``age_limit`` comes from a flip-flop of the top that holds the core's copy
+of ``AGE_LIMIT``. It changes only when a new control set arrives.
 
 ``close_valid`` stays high with ``close_inst`` and ``close_cause`` stable
 until the cycle after ``close_ack``. The top gives at most one ``close_ack``

@@ -1,0 +1,81 @@
+#!/usr/bin/env python3
+# ============================================================================
+# rbu_model.py - reference model runs, queue sizing and throughput
+# ============================================================================
+
+import argparse
+import json
+import os
+import sys
+import time
+
+import rbu_check
+import rbu_record
+import rbu_study
+
+
+def main():
+    parser = argparse.ArgumentParser(description="Erica-RBU reference model")
+    parser.add_argument("--seed", type=int, default=1)
+    parser.add_argument("--jobs", type=int, default=2)
+    parser.add_argument("--out", default="build/model")
+    parser.add_argument("--record", default=None)
+    parser.add_argument("--selftest-only", action="store_true")
+    arguments = parser.parse_args()
+
+    start = time.time()
+    print("model: seed %d, %d jobs" % (arguments.seed, arguments.jobs), flush=True)
+
+    # Self-test first
+    selftest_lines = []
+    passed, failures = rbu_check.selftest(report=selftest_lines.append)
+    for line in selftest_lines:
+        print("selftest: " + line)
+    print("selftest: %d passed, %d failed" % (passed, failures), flush=True)
+    if failures:
+        return 1
+    if arguments.selftest_only:
+        return 0
+
+    # Sizing sweeps
+    results = rbu_study.run_all(rbu_study.sizing_items(arguments.seed), arguments.jobs)
+    chosen = rbu_study.choose(results)
+    print("model: sizing done at %.0f s: %s" % (time.time() - start, chosen), flush=True)
+    missing = [name for name, value in chosen.items()
+               if value is None or (isinstance(value, dict) and None in value.values())]
+    if missing:
+        print("model: no swept depth was lossless for %s" % ", ".join(missing))
+        return 1
+
+    # Throughput at the chosen depths
+    results.update(rbu_study.run_all(rbu_study.throughput_items(arguments.seed, chosen),
+                                     arguments.jobs))
+
+    # A model fault shows up as an error in any run
+    faults = [(key, error) for key, summary in results.items() for error in summary.errors]
+    for key, error in faults[:10]:
+        print("model: error in %s: %s" % (key, error))
+    if faults:
+        return 1
+
+    runtime = time.time() - start
+    os.makedirs(arguments.out, exist_ok=True)
+    tables = rbu_record.tables(results, chosen)
+    for name, text in tables.items():
+        with open(os.path.join(arguments.out, name + ".txt"), "w") as handle:
+            handle.write(text)
+    with open(os.path.join(arguments.out, "results.json"), "w") as handle:
+        json.dump(rbu_record.raw(results, chosen), handle, indent=1)
+    summary = rbu_record.summary(results, chosen, tables, arguments.seed, runtime, selftest_lines)
+    with open(os.path.join(arguments.out, "model.rst"), "w") as handle:
+        handle.write(summary)
+    if arguments.record:
+        with open(arguments.record, "w") as handle:
+            handle.write(summary)
+    print(rbu_record.headline(results, chosen))
+    print("model: done in %.0f s" % runtime)
+    return 0
+
+
+if __name__ == "__main__":
+    sys.exit(main())

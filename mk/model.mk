@@ -1,0 +1,18 @@
+# ============================================================================
+# model.mk - reference model, queue sizing and throughput
+# ============================================================================
+
+MODEL_OUT  := $(BUILD)/model
+MODEL_SEED ?= 1
+
+.PHONY: model model-reference model-selftest
+
+# Other model runs join as further prerequisites of model
+model: model-reference
+
+model-reference:
+	@mkdir -p $(MODEL_OUT)
+	python3 model/rbu_model.py --seed $(MODEL_SEED) --jobs 2 --out $(MODEL_OUT) --record runs/model.rst 2>&1 | tee $(MODEL_OUT)/model.log; test $${PIPESTATUS[0]} -eq 0
+
+model-selftest:
+	python3 model/rbu_model.py --selftest-only
