@@ -6,7 +6,24 @@
     "rtl/common/rbu_clock_gate.sv",
     "rtl/common/rbu_sync.sv",
     "rtl/common/rbu_reset_sync.sv",
+    "rtl/slice/rbu_slice_ray_queue.sv",
+    "rtl/slice/rbu_slice_tag.sv",
+    "rtl/slice/rbu_slice_age.sv",
+    "rtl/slice/rbu_slice_close_queue.sv",
+    "rtl/slice/rbu_slice_sram_port.sv",
+    "rtl/slice/rbu_slice_drain_buffer.sv",
+    "rtl/slice/rbu_slice_packet.sv",
     "rtl/slice/rbu_slice.sv",
+    "rtl/top/rbu_reset_tree.sv",
+    "rtl/top/rbu_arbiter.sv",
+    "rtl/top/rbu_in_skid.sv",
+    "rtl/top/rbu_crossbar.sv",
+    "rtl/top/rbu_tracker.sv",
+    "rtl/top/rbu_fifo.sv",
+    "rtl/top/rbu_fetch.sv",
+    "rtl/top/rbu_lanes.sv",
+    "rtl/top/rbu_reg_block.sv",
+    "rtl/top/rbu_core_regs.sv",
     "rtl/top/rbu_top.sv"
   ],
   "inc": [],
@@ -18,11 +35,11 @@
   "more_resets": [{"port": "rst_reg_n", "active": "low", "sync": true}],
   "bench": {
     "top": "rbu_tb",
-    "files": ["tb/rbu_tb.sv"],
+    "files": ["tb/rbu_tb_pkg.sv", "tb/rbu_tb_agents_pkg.sv", "tb/rbu_tb.sv"],
     "inc": [],
     "data": [],
     "seconds": 40,
-    "plusargs": ["+test=workload"]
+    "plusargs": ["+test=workload +seed=1", "+test=quarter +seed=2", "+test=idle +seed=3", "+test=crowded +seed=4", "+test=directed +seed=5", "+test=resets +seed=6 +verilator+rand+reset+2", "+test=sweep +seed=7 +verilator+rand+reset+2", "+test=traffic +seed=8", "+test=tracker +seed=9"]
   },
   "spec": "doc/spec.rst",
   "model": "model/rbu_model.py",

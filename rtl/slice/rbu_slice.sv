@@ -44,12 +44,11 @@ module rbu_slice
   output logic                out_last,
 
   // Clock request
-  output logic                active
-);
+  output logic                active,
 
-  // The slice port list carries no age limit, so the register's reset value
-  // stands in until the control set reaches the slice
-  localparam logic [AGE_W-1:0] AGE_LIMIT = AGE_W'(256);
+  // Control set
+  input  logic [AGE_W-1:0]    age_limit
+);
 
   logic                           stage_ready;
   logic [INST_W-1:0]              stage_inst;
@@ -158,7 +157,7 @@ module rbu_slice
     .rst_n     (rst_n),
     .allocate  (allocate),
     .bin_open  (bin_open),
-    .age_limit (AGE_LIMIT),
+    .age_limit (age_limit),
     .oldest    (oldest),
     .expired   (expired)
   );
@@ -268,6 +267,25 @@ module rbu_slice
   assign scan_out = '0;
 
 `ifndef SYNTHESIS
+  // Checks start after a real reset of at least 8 edges, because at a
+  // random start the reset copy can pulse low before the top is reset
+  logic       checks_on;
+  logic [3:0] reset_edges;
+
+  initial checks_on = 1'b0;
+  initial reset_edges = '0;
+
+  always @(posedge clk) begin
+    if (rst_n) begin
+      reset_edges <= '0;
+    end else if (reset_edges != 4'd8) begin
+      reset_edges <= reset_edges + 4'd1;
+    end
+    if (!rst_n && reset_edges == 4'd7) begin
+      checks_on <= 1'b1;
+    end
+  end
+
   // Assertions
   logic read_behind_write;
 
@@ -282,7 +300,7 @@ module rbu_slice
     end
   end
 
-  no_read_of_queued_bin: assert property (@(posedge clk) disable iff (!rst_n) !(read_issue && read_behind_write));
+  no_read_of_queued_bin: assert property (@(posedge clk) disable iff (!rst_n || !checks_on) !(read_issue && read_behind_write));
 `endif
 
 endmodule

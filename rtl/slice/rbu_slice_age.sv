@@ -130,6 +130,25 @@ module rbu_slice_age
   assign expired = expired_q;
 
 `ifndef SYNTHESIS
+  // Checks start after a real reset of at least 8 edges, because at a
+  // random start the reset copy can pulse low before the top is reset
+  logic       checks_on;
+  logic [3:0] reset_edges;
+
+  initial checks_on = 1'b0;
+  initial reset_edges = '0;
+
+  always @(posedge clk) begin
+    if (rst_n) begin
+      reset_edges <= '0;
+    end else if (reset_edges != 4'd8) begin
+      reset_edges <= reset_edges + 4'd1;
+    end
+    if (!rst_n && reset_edges == 4'd7) begin
+      checks_on <= 1'b1;
+    end
+  end
+
   // Assertions
   logic [TIME_W-1:0] expired_time;
 
@@ -142,8 +161,21 @@ module rbu_slice_age
     end
   end
 
-  oldest_one_hot: assert property (@(posedge clk) disable iff (!rst_n) (oldest_q & (oldest_q - BINS'(1))) == '0);
-  expiry_real: assert property (@(posedge clk) disable iff (!rst_n) (expired_q & bin_open) == '0 || TIME_W'(stamp_q - expired_time) > TIME_W'(age_limit));
+  // A new control set reaches the expiry pipeline a few cycles late
+  logic [3:0][AGE_W-1:0] limit_history;
+  logic                  limit_steady;
+
+  always @(posedge clk) begin
+    limit_history <= {limit_history[2:0], age_limit};
+  end
+
+  assign limit_steady = limit_history[0] == age_limit
+                     && limit_history[1] == age_limit
+                     && limit_history[2] == age_limit
+                     && limit_history[3] == age_limit;
+
+  oldest_one_hot: assert property (@(posedge clk) disable iff (!rst_n || !checks_on) (oldest_q & (oldest_q - BINS'(1))) == '0);
+  expiry_real: assert property (@(posedge clk) disable iff (!rst_n || !checks_on) !limit_steady || (expired_q & bin_open) == '0 || TIME_W'(stamp_q - expired_time) > TIME_W'(age_limit));
 `endif
 
 endmodule

@@ -186,6 +186,25 @@ module rbu_slice_close_queue
   assign next_cause = next_cause_q;
 
 `ifndef SYNTHESIS
+  // Checks start after a real reset of at least 8 edges, because at a
+  // random start the reset copy can pulse low before the top is reset
+  logic       checks_on;
+  logic [3:0] reset_edges;
+
+  initial checks_on = 1'b0;
+  initial reset_edges = '0;
+
+  always @(posedge clk) begin
+    if (rst_n) begin
+      reset_edges <= '0;
+    end else if (reset_edges != 4'd8) begin
+      reset_edges <= reset_edges + 4'd1;
+    end
+    if (!rst_n && reset_edges == 4'd7) begin
+      checks_on <= 1'b1;
+    end
+  end
+
   // Assertions
   logic [POINTER_W-1:0] held;
   logic [POINTER_W-1:0] unfetched;
@@ -195,12 +214,12 @@ module rbu_slice_close_queue
   assign unfetched = tail_q - fetch_q;
   assign unread = tail_q - read_q;
 
-  no_overflow: assert property (@(posedge clk) disable iff (!rst_n) !(close_event && held == POINTER_W'(BINS)));
-  fetch_behind_tail: assert property (@(posedge clk) disable iff (!rst_n) unfetched <= held);
-  read_behind_tail: assert property (@(posedge clk) disable iff (!rst_n) unread <= POINTER_W'(BINS));
-  ack_with_valid: assert property (@(posedge clk) disable iff (!rst_n) !fetch_ack || fetch_valid_q);
-  start_fetched: assert property (@(posedge clk) disable iff (!rst_n) !packet_start || (next_valid_q && unfetched < held));
-  read_with_bin: assert property (@(posedge clk) disable iff (!rst_n) !read_issue || read_ready);
+  no_overflow: assert property (@(posedge clk) disable iff (!rst_n || !checks_on) !(close_event && held == POINTER_W'(BINS)));
+  fetch_behind_tail: assert property (@(posedge clk) disable iff (!rst_n || !checks_on) unfetched <= held);
+  read_behind_tail: assert property (@(posedge clk) disable iff (!rst_n || !checks_on) unread <= POINTER_W'(BINS));
+  ack_with_valid: assert property (@(posedge clk) disable iff (!rst_n || !checks_on) !fetch_ack || fetch_valid_q);
+  start_fetched: assert property (@(posedge clk) disable iff (!rst_n || !checks_on) !packet_start || (next_valid_q && unfetched < held));
+  read_with_bin: assert property (@(posedge clk) disable iff (!rst_n || !checks_on) !read_issue || read_ready);
 `endif
 
 endmodule

@@ -83,11 +83,30 @@ module rbu_slice_drain_buffer
   assign ready_next = fill_q > FILL_W'(1) || (fill_q == FILL_W'(1) && !pop) || capture;
 
 `ifndef SYNTHESIS
+  // Checks start after a real reset of at least 8 edges, because at a
+  // random start the reset copy can pulse low before the top is reset
+  logic       checks_on;
+  logic [3:0] reset_edges;
+
+  initial checks_on = 1'b0;
+  initial reset_edges = '0;
+
+  always @(posedge clk) begin
+    if (rst_n) begin
+      reset_edges <= '0;
+    end else if (reset_edges != 4'd8) begin
+      reset_edges <= reset_edges + 4'd1;
+    end
+    if (!rst_n && reset_edges == 4'd7) begin
+      checks_on <= 1'b1;
+    end
+  end
+
   // Assertions
-  no_overflow: assert property (@(posedge clk) disable iff (!rst_n) !(capture && !pop && fill_q == FILL_W'(DRAIN_BUFFER)));
-  no_underflow: assert property (@(posedge clk) disable iff (!rst_n) !(pop && fill_q == '0));
-  reserve_room: assert property (@(posedge clk) disable iff (!rst_n) !reserve || room);
-  fill_in_reserve: assert property (@(posedge clk) disable iff (!rst_n) fill_q <= reserved_q);
+  no_overflow: assert property (@(posedge clk) disable iff (!rst_n || !checks_on) !(capture && !pop && fill_q == FILL_W'(DRAIN_BUFFER)));
+  no_underflow: assert property (@(posedge clk) disable iff (!rst_n || !checks_on) !(pop && fill_q == '0));
+  reserve_room: assert property (@(posedge clk) disable iff (!rst_n || !checks_on) !reserve || room);
+  fill_in_reserve: assert property (@(posedge clk) disable iff (!rst_n || !checks_on) fill_q <= reserved_q);
 `endif
 
 endmodule

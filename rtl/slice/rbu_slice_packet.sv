@@ -193,6 +193,25 @@ module rbu_slice_packet
   assign out_last = out_last_q;
 
 `ifndef SYNTHESIS
+  // Checks start after a real reset of at least 8 edges, because at a
+  // random start the reset copy can pulse low before the top is reset
+  logic       checks_on;
+  logic [3:0] reset_edges;
+
+  initial checks_on = 1'b0;
+  initial reset_edges = '0;
+
+  always @(posedge clk) begin
+    if (rst_n) begin
+      reset_edges <= '0;
+    end else if (reset_edges != 4'd8) begin
+      reset_edges <= reset_edges + 4'd1;
+    end
+    if (!rst_n && reset_edges == 4'd7) begin
+      checks_on <= 1'b1;
+    end
+  end
+
   // Assertions
   logic credit_before_q;
 
@@ -200,10 +219,10 @@ module rbu_slice_packet
     credit_before_q <= out_credit;
   end
 
-  valid_after_credit: assert property (@(posedge clk) disable iff (!rst_n) out_valid_q == credit_before_q);
-  credit_with_packet: assert property (@(posedge clk) disable iff (!rst_n) !out_credit || in_progress || pkt_valid_q);
-  start_with_descriptor: assert property (@(posedge clk) disable iff (!rst_n) !start || (desc_held_q && next_valid));
-  descriptor_free: assert property (@(posedge clk) disable iff (!rst_n) !(desc_valid && desc_held_q));
+  valid_after_credit: assert property (@(posedge clk) disable iff (!rst_n || !checks_on) out_valid_q == credit_before_q);
+  credit_with_packet: assert property (@(posedge clk) disable iff (!rst_n || !checks_on) !out_credit || in_progress || pkt_valid_q);
+  start_with_descriptor: assert property (@(posedge clk) disable iff (!rst_n || !checks_on) !start || (desc_held_q && next_valid));
+  descriptor_free: assert property (@(posedge clk) disable iff (!rst_n || !checks_on) !(desc_valid && desc_held_q));
 `endif
 
 endmodule

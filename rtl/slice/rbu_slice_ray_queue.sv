@@ -186,6 +186,25 @@ module rbu_slice_ray_queue
   assign holding = fill_q != '0;
 
 `ifndef SYNTHESIS
+  // Checks start after a real reset of at least 8 edges, because at a
+  // random start the reset copy can pulse low before the top is reset
+  logic       checks_on;
+  logic [3:0] reset_edges;
+
+  initial checks_on = 1'b0;
+  initial reset_edges = '0;
+
+  always @(posedge clk) begin
+    if (rst_n) begin
+      reset_edges <= '0;
+    end else if (reset_edges != 4'd8) begin
+      reset_edges <= reset_edges + 4'd1;
+    end
+    if (!rst_n && reset_edges == 4'd7) begin
+      checks_on <= 1'b1;
+    end
+  end
+
   // Assertions
   logic [BINS-1:0] pending_wrong;
 
@@ -195,11 +214,11 @@ module rbu_slice_ray_queue
     end
   end
 
-  no_overflow: assert property (@(posedge clk) disable iff (!rst_n) !(ray_valid && fill_q == FILL_W'(IN_QUEUE)));
-  no_stage_underflow: assert property (@(posedge clk) disable iff (!rst_n) !(stage_load && waiting_q == '0));
-  no_write_underflow: assert property (@(posedge clk) disable iff (!rst_n) !(write_issue && tagged_q == '0));
-  pending_in_range: assert property (@(posedge clk) disable iff (!rst_n) pending_wrong == '0);
-  regions_fit: assert property (@(posedge clk) disable iff (!rst_n) {1'b0, waiting_q} + {1'b0, tagged_q} <= {1'b0, fill_q});
+  no_overflow: assert property (@(posedge clk) disable iff (!rst_n || !checks_on) !(ray_valid && fill_q == FILL_W'(IN_QUEUE)));
+  no_stage_underflow: assert property (@(posedge clk) disable iff (!rst_n || !checks_on) !(stage_load && waiting_q == '0));
+  no_write_underflow: assert property (@(posedge clk) disable iff (!rst_n || !checks_on) !(write_issue && tagged_q == '0));
+  pending_in_range: assert property (@(posedge clk) disable iff (!rst_n || !checks_on) pending_wrong == '0);
+  regions_fit: assert property (@(posedge clk) disable iff (!rst_n || !checks_on) {1'b0, waiting_q} + {1'b0, tagged_q} <= {1'b0, fill_q});
 `endif
 
 endmodule

@@ -78,6 +78,25 @@ module rbu_slice_sram_port
   assign capture = capture_q;
 
 `ifndef SYNTHESIS
+  // Checks start after a real reset of at least 8 edges, because at a
+  // random start the reset copy can pulse low before the top is reset
+  logic       checks_on;
+  logic [3:0] reset_edges;
+
+  initial checks_on = 1'b0;
+  initial reset_edges = '0;
+
+  always @(posedge clk) begin
+    if (rst_n) begin
+      reset_edges <= '0;
+    end else if (reset_edges != 4'd8) begin
+      reset_edges <= reset_edges + 4'd1;
+    end
+    if (!rst_n && reset_edges == 4'd7) begin
+      checks_on <= 1'b1;
+    end
+  end
+
   // Assertions
   logic issued_q;
 
@@ -85,8 +104,8 @@ module rbu_slice_sram_port
     issued_q <= read_issue || write_issue;
   end
 
-  enable_with_access: assert property (@(posedge clk) disable iff (!rst_n) !enable_q || issued_q);
-  write_enabled: assert property (@(posedge clk) disable iff (!rst_n) !write_q || enable_q);
+  enable_with_access: assert property (@(posedge clk) disable iff (!rst_n || !checks_on) !enable_q || issued_q);
+  write_enabled: assert property (@(posedge clk) disable iff (!rst_n || !checks_on) !write_q || enable_q);
 `endif
 
 endmodule

@@ -249,6 +249,25 @@ module rbu_slice_tag
   assign bins_busy = !(&bin_free);
 
 `ifndef SYNTHESIS
+  // Checks start after a real reset of at least 8 edges, because at a
+  // random start the reset copy can pulse low before the top is reset
+  logic       checks_on;
+  logic [3:0] reset_edges;
+
+  initial checks_on = 1'b0;
+  initial reset_edges = '0;
+
+  always @(posedge clk) begin
+    if (rst_n) begin
+      reset_edges <= '0;
+    end else if (reset_edges != 4'd8) begin
+      reset_edges <= reset_edges + 4'd1;
+    end
+    if (!rst_n && reset_edges == 4'd7) begin
+      checks_on <= 1'b1;
+    end
+  end
+
   // Assertions
   logic [BINS-1:0] illegal_close;
   logic [BINS-1:0] illegal_allocate;
@@ -271,12 +290,12 @@ module rbu_slice_tag
     end
   end
 
-  close_once: assert property (@(posedge clk) disable iff (!rst_n) illegal_close == '0);
-  allocate_free: assert property (@(posedge clk) disable iff (!rst_n) illegal_allocate == '0);
-  start_closed: assert property (@(posedge clk) disable iff (!rst_n) illegal_start == '0);
-  done_draining: assert property (@(posedge clk) disable iff (!rst_n) illegal_done == '0);
-  one_open_bin: assert property (@(posedge clk) disable iff (!rst_n) double_open == '0);
-  one_close: assert property (@(posedge clk) disable iff (!rst_n) (close_bins & (close_bins - BINS'(1))) == '0);
+  close_once: assert property (@(posedge clk) disable iff (!rst_n || !checks_on) illegal_close == '0);
+  allocate_free: assert property (@(posedge clk) disable iff (!rst_n || !checks_on) illegal_allocate == '0);
+  start_closed: assert property (@(posedge clk) disable iff (!rst_n || !checks_on) illegal_start == '0);
+  done_draining: assert property (@(posedge clk) disable iff (!rst_n || !checks_on) illegal_done == '0);
+  one_open_bin: assert property (@(posedge clk) disable iff (!rst_n || !checks_on) double_open == '0);
+  one_close: assert property (@(posedge clk) disable iff (!rst_n || !checks_on) (close_bins & (close_bins - BINS'(1))) == '0);
 `endif
 
 endmodule
