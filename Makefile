@@ -13,5 +13,7 @@ help:
 	@echo "make bench     testbench runs on the RTL"
 	@echo "make synth     synthesis of rbu_slice and rbu_top"
 	@echo "make place     flow through global placement"
+	@echo "make xprop     four-state reset check in Icarus"
+	@echo "make ci        landing checks"
 
 include $(sort $(wildcard mk/*.mk))

@@ -1,0 +1,48 @@
+# ============================================================================
+# ci.mk - landing checks, as run by .ci/run
+# ============================================================================
+
+CI_OUT := $(BUILD)/ci
+
+# Each step is one command; the summary line counts them
+CI_STEPS := \
+  signoff-slice-function \
+  signoff-top-function \
+  xprop \
+  ci-flow \
+  early \
+  check-floorplan
+
+.PHONY: ci $(addprefix ci-step-,$(CI_STEPS))
+
+ci:
+	@mkdir -p $(CI_OUT)
+	@passed=0; failed=0; \
+	for step in $(CI_STEPS); do \
+	  echo "=== ci step $$step"; \
+	  if $(MAKE) --no-print-directory ci-step-$$step; then \
+	    passed=$$((passed + 1)); echo "=== ci step $$step: passed"; \
+	  else \
+	    failed=$$((failed + 1)); echo "=== ci step $$step: FAILED"; \
+	  fi; \
+	done; \
+	echo "ci: $$passed passed, $$failed failed"; \
+	test $$failed -eq 0
+
+ci-step-signoff-slice-function:
+	signoff run signoff/rbu_slice.toml --only lock,design,bench --out $(CI_OUT)/rbu_slice
+
+ci-step-signoff-top-function:
+	signoff run signoff/rbu_top.toml --only lock,design,bench --out $(CI_OUT)/rbu_top
+
+ci-step-xprop:
+	$(MAKE) --no-print-directory xprop
+
+ci-step-ci-flow:
+	$(MAKE) --no-print-directory ci-flow
+
+ci-step-early:
+	$(MAKE) --no-print-directory early
+
+ci-step-check-floorplan:
+	$(MAKE) --no-print-directory check-floorplan
