@@ -1,6 +1,1604 @@
+// ============================================================================
+// rbu_tb.sv - self-checking testbench of rbu_top
+// ============================================================================
+
 module rbu_tb;
+
+  import rbu_pkg::*;
+  import rbu_tb_pkg::*;
+  import rbu_tb_agents_pkg::*;
+
+  timeunit 1ns;
+  timeprecision 1ps;
+
+  // ==========================================================================
+  // Run settings
+  // ==========================================================================
+
+  string  test_name       = "workload";
+  int     seed            = 1;
+  real    clk_period      = 0.88888;
+  longint watchdog_cycles = 60000;
+  bit     bench_ready     = 0;
+
+  // ==========================================================================
+  // Clocks
+  // ==========================================================================
+
+  logic clk     = 1'b0;
+  logic clk_reg = 1'b0;
+
   initial begin
-    $display("BENCH PASS");
-    $finish;
+    real high;
+    void'($value$plusargs("period_ns=%f", clk_period));
+    high = $floor(clk_period * 500.0 + 0.5) / 1000.0;
+    #0.3;
+    forever begin
+      clk = 1'b1;
+      #(high);
+      clk = 1'b0;
+      #(clk_period - high);
+    end
   end
+
+  // Register clock at 5 ns with an offset unrelated to clk
+  initial begin
+    #1.7320508;
+    forever begin
+      clk_reg = 1'b1;
+      #2.5;
+      clk_reg = 1'b0;
+      #2.5;
+    end
+  end
+
+  // ==========================================================================
+  // Unit
+  // ==========================================================================
+
+  logic                rst_n           = 1'b0;
+  logic                rst_reg_n       = 1'b0;
+
+  logic                ray_in0_valid   = 1'b0;
+  logic                ray_in0_ready;
+  logic [RAY_W-1:0]    ray_in0_ray     = '0;
+  logic [INST_W-1:0]   ray_in0_inst    = '0;
+  logic                ray_in1_valid   = 1'b0;
+  logic                ray_in1_ready;
+  logic [RAY_W-1:0]    ray_in1_ray     = '0;
+  logic [INST_W-1:0]   ray_in1_inst    = '0;
+
+  logic                ray_out0_valid;
+  logic                ray_out0_ready  = 1'b0;
+  logic [RAY_W-1:0]    ray_out0_data;
+  logic                ray_out0_header;
+  logic                ray_out0_last;
+  logic                ray_out1_valid;
+  logic                ray_out1_ready  = 1'b0;
+  logic [RAY_W-1:0]    ray_out1_data;
+  logic                ray_out1_header;
+  logic                ray_out1_last;
+
+  logic                l1_req_valid;
+  logic                l1_req_ready    = 1'b0;
+  logic [ADDR_W-1:0]   l1_req_addr;
+  logic                l1_rsp_valid    = 1'b0;
+  logic                l1_rsp_ready;
+  logic [RSP_W-1:0]    l1_rsp_data     = '0;
+
+  logic                reg_req         = 1'b0;
+  logic                reg_ack;
+  logic                reg_write       = 1'b0;
+  logic [7:0]          reg_addr        = '0;
+  logic [31:0]         reg_wdata       = '0;
+  logic [31:0]         reg_rdata;
+
+  logic                scan_en         = 1'b0;
+  logic                test_mode       = 1'b0;
+  logic [CHAINS-1:0]   scan_in         = '0;
+  logic [CHAINS-1:0]   scan_out;
+
+  rbu_top dut (
+    .clk             (clk),
+    .clk_reg         (clk_reg),
+    .rst_n           (rst_n),
+    .rst_reg_n       (rst_reg_n),
+    .ray_in0_valid   (ray_in0_valid),
+    .ray_in0_ready   (ray_in0_ready),
+    .ray_in0_ray     (ray_in0_ray),
+    .ray_in0_inst    (ray_in0_inst),
+    .ray_in1_valid   (ray_in1_valid),
+    .ray_in1_ready   (ray_in1_ready),
+    .ray_in1_ray     (ray_in1_ray),
+    .ray_in1_inst    (ray_in1_inst),
+    .ray_out0_valid  (ray_out0_valid),
+    .ray_out0_ready  (ray_out0_ready),
+    .ray_out0_data   (ray_out0_data),
+    .ray_out0_header (ray_out0_header),
+    .ray_out0_last   (ray_out0_last),
+    .ray_out1_valid  (ray_out1_valid),
+    .ray_out1_ready  (ray_out1_ready),
+    .ray_out1_data   (ray_out1_data),
+    .ray_out1_header (ray_out1_header),
+    .ray_out1_last   (ray_out1_last),
+    .l1_req_valid    (l1_req_valid),
+    .l1_req_ready    (l1_req_ready),
+    .l1_req_addr     (l1_req_addr),
+    .l1_rsp_valid    (l1_rsp_valid),
+    .l1_rsp_ready    (l1_rsp_ready),
+    .l1_rsp_data     (l1_rsp_data),
+    .reg_req         (reg_req),
+    .reg_ack         (reg_ack),
+    .reg_write       (reg_write),
+    .reg_addr        (reg_addr),
+    .reg_wdata       (reg_wdata),
+    .reg_rdata       (reg_rdata),
+    .scan_en         (scan_en),
+    .test_mode       (test_mode),
+    .scan_in         (scan_in),
+    .scan_out        (scan_out)
+  );
+
+  // ==========================================================================
+  // Bench state
+  // ==========================================================================
+
+  Random        rng;
+  Random        ready_rng;
+  Random        host_rng;
+  Random        name_rng;
+  Random        l1_rng;
+  Random        port0_rng;
+  Random        port1_rng;
+  InstancePool  pool;
+  Scoreboard    sb;
+  L1Model       l1;
+  InputDriver   driver[2];
+  OutputMonitor monitor[2];
+  Workload      workload;
+
+  // Reset edges, counted at rising edges
+  int     core_low_edges  = 0;
+  int     core_high_edges = 0;
+  int     reg_low_edges   = 0;
+  int     reg_high_edges  = 0;
+  bit     powered         = 0;
+
+  // The core holds no control set until the next commit
+  bit     core_waits      = 1;
+
+  // Register block model
+  logic [14:0]       model_age       = AGE_RESET;
+  logic [ADDR_W-1:0] model_base      = '0;
+  bit                reg_committed   = 0;
+  control_set_t      committed_set   = '0;
+  logic [31:0]       snap_model[COUNTERS];
+  bit                snap_known      = 1;
+  longint            commit_raised   = -1;
+  longint            snapshot_raised = -1;
+
+  // Register port monitor
+  bit          ack_last          = 0;
+  logic [31:0] rdata_last        = '0;
+  int          ack_after_release = 0;
+  bit          reg_reset_seen    = 0;
+
+  // Throughput window
+  bit     window_on      = 0;
+  longint window_start   = 0;
+  longint window_end     = 0;
+  longint lane_rays      = 0;
+  longint lane_headers   = 0;
+  longint lane_stalled   = 0;
+  longint lane_waiting   = 0;
+  longint lane_empty     = 0;
+  longint input_stalls   = 0;
+  longint window_rays_in = 0;
+  longint window_slice_access[SLICES];
+
+  // Edges from an L1 response to its header beat 0 with a port free
+  longint header_deadlines    = 0;
+  longint header_latency_most = 0;
+
+  event clk_step;
+
+  // ==========================================================================
+  // Reset edge counts
+  // ==========================================================================
+
+  always @(posedge clk) begin
+    cycle_now = cycle_now + 1;
+    if (!rst_n) begin
+      core_low_edges  = core_low_edges + 1;
+      core_high_edges = 0;
+    end
+    else begin
+      core_high_edges = core_high_edges + 1;
+      core_low_edges  = 0;
+    end
+    if (cycle_now > watchdog_cycles) begin
+      fail($sformatf("watchdog: run still going after %0d cycles", watchdog_cycles));
+      finish_run();
+    end
+  end
+
+  always @(posedge clk_reg) begin
+    if (!rst_reg_n) begin
+      reg_low_edges  = reg_low_edges + 1;
+      reg_high_edges = 0;
+    end
+    else begin
+      reg_high_edges = reg_high_edges + 1;
+      reg_low_edges  = 0;
+    end
+  end
+
+  // ==========================================================================
+  // Core clock: sample at the falling edge, drive for the next rising edge
+  // ==========================================================================
+
+  // Outputs are judged from the fifth edge of a core reset, and while the
+  // core waits for its first control set
+  function automatic bit core_quiet_window();
+    if (!rst_n)
+      return core_low_edges >= 5;
+    return core_high_edges <= 2 || core_waits;
+  endfunction
+
+  function automatic void check_quiet_ports();
+    string names;
+    names = "";
+    if (ray_in0_ready)  names = {names, " ray_in0_ready"};
+    if (ray_in1_ready)  names = {names, " ray_in1_ready"};
+    if (l1_rsp_ready)   names = {names, " l1_rsp_ready"};
+    if (l1_req_valid)   names = {names, " l1_req_valid"};
+    if (ray_out0_valid) names = {names, " ray_out0_valid"};
+    if (ray_out1_valid) names = {names, " ray_out1_valid"};
+    if (names != "")
+      fail($sformatf("high while the core is in reset or holds no control set:%s", names));
+  endfunction
+
+  function automatic void deadlines_step();
+    Deadline deadline;
+    Request  entry;
+    bit      done;
+    int      index;
+
+    index = 0;
+    while (index < sb.deadlines.size()) begin
+      deadline = sb.deadlines[index];
+      done     = 0;
+
+      if (!sb.requests.exists(deadline.serial)) begin
+        done = 1;
+      end
+      else begin
+        entry = sb.requests[deadline.serial];
+        if (entry.header_seen >= 0) begin
+          done = 1;
+          if ((deadline.port_free[0] || deadline.port_free[1]) && !deadline.previous_blocked) begin
+            header_deadlines++;
+            if (entry.header_seen - deadline.handshake > header_latency_most)
+              header_latency_most = entry.header_seen - deadline.handshake;
+          end
+        end
+        else begin
+          // A free port carries no other packet and keeps ready high
+          for (int port = 0; port < 2; port++) begin
+            if (monitor[port].presented && monitor[port].presented_serial != deadline.serial)
+              deadline.port_free[port] = 0;
+            if (!monitor[port].ready)
+              deadline.port_free[port] = 0;
+          end
+
+          // The slice's previous packet must be able to leave
+          if (deadline.has_previous && sb.requests.exists(deadline.previous) &&
+              !sb.finished.exists(deadline.previous)) begin
+            for (int port = 0; port < 2; port++)
+              if (monitor[port].carries(deadline.previous) ||
+                  (monitor[port].presented && monitor[port].presented_serial == deadline.previous)) begin
+                deadline.previous_seen = 1;
+                if (!monitor[port].ready)
+                  deadline.previous_blocked = 1;
+              end
+          end
+          else begin
+            deadline.previous_seen = 1;
+          end
+
+          if (cycle_now >= deadline.handshake + 9) begin
+            done = 1;
+            if (deadline.previous_seen && !deadline.previous_blocked &&
+                (deadline.port_free[0] || deadline.port_free[1]))
+              fail($sformatf("header beat 0 of instance %h not on a free port by the 9th edge after its L1 response",
+                             entry.inst));
+          end
+        end
+      end
+
+      if (done)
+        sb.deadlines.delete(index);
+      else
+        index++;
+    end
+  endfunction
+
+  function automatic void figures_step(longint cycle);
+    bit valid[2];
+    bit header[2];
+    valid[0]  = ray_out0_valid;
+    valid[1]  = ray_out1_valid;
+    header[0] = ray_out0_header;
+    header[1] = ray_out1_header;
+
+    if (!window_on || cycle <= window_start || cycle > window_end)
+      return;
+
+    for (int port = 0; port < 2; port++) begin
+      if (valid[port] && monitor[port].ready) begin
+        if (header[port]) begin
+          lane_headers++;
+        end
+        else begin
+          lane_rays++;
+          if (monitor[port].packet != null)
+            window_slice_access[slice_of(monitor[port].packet.inst)]++;
+        end
+      end
+      else if (valid[port]) begin
+        lane_stalled++;
+      end
+      else if (sb.unstarted > 0) begin
+        lane_waiting++;
+      end
+      else begin
+        lane_empty++;
+      end
+
+      if (driver[port].transfer) begin
+        window_rays_in++;
+        window_slice_access[slice_of(driver[port].inst)]++;
+      end
+      else if (driver[port].drive_valid) begin
+        input_stalls++;
+      end
+    end
+  endfunction
+
+  always @(negedge clk) begin
+    longint cycle;
+    bit     judge;
+    bit     free[2];
+
+    if (bench_ready) begin
+      cycle  = cycle_now + 1;
+      judge = rst_n && powered;
+
+      if (core_quiet_window())
+        check_quiet_ports();
+
+      if (!judge) begin
+        sb.discard();
+        l1.reset();
+      end
+
+      // Output ports
+      for (int port = 0; port < 2; port++)
+        monitor[port].decide_ready(ready_rng, cycle);
+      monitor[0].observe(ray_out0_valid, ray_out0_data, ray_out0_header, ray_out0_last, judge, cycle);
+      monitor[1].observe(ray_out1_valid, ray_out1_data, ray_out1_header, ray_out1_last, judge, cycle);
+
+      // L1
+      if (judge) begin
+        l1.step(l1_req_valid, l1_req_addr, l1_rsp_ready, judge, cycle);
+        if (l1.rsp_taken) begin
+          for (int port = 0; port < 2; port++)
+            free[port] = !monitor[port].in_progress() && monitor[port].ready;
+          sb.response(l1.rsp_serial, cycle, free[0], free[1]);
+        end
+      end
+
+      // Ray inputs
+      driver[0].step(ray_in0_ready, judge, cycle);
+      driver[1].step(ray_in1_ready, judge, cycle);
+
+      deadlines_step();
+      figures_step(cycle);
+
+      // Drive for the next edge
+      ray_out0_ready <= monitor[0].ready;
+      ray_out1_ready <= monitor[1].ready;
+      l1_req_ready   <= judge && l1.req_ready;
+      l1_rsp_valid   <= judge && l1.rsp_valid;
+      l1_rsp_data    <= l1.drive_data();
+      ray_in0_valid  <= driver[0].drive_valid;
+      ray_in0_ray    <= driver[0].drive_ray;
+      ray_in0_inst   <= driver[0].drive_inst;
+      ray_in1_valid  <= driver[1].drive_valid;
+      ray_in1_ray    <= driver[1].drive_ray;
+      ray_in1_inst   <= driver[1].drive_inst;
+    end
+    -> clk_step;
+  end
+
+  // The L1 is reset with rst_n and drops its outputs at once
+  always @(negedge rst_n) begin
+    l1_req_ready <= 1'b0;
+    l1_rsp_valid <= 1'b0;
+  end
+
+  // ==========================================================================
+  // Register port monitor
+  // ==========================================================================
+
+  always @(negedge clk_reg) begin
+    bit in_reset;
+    if (bench_ready) begin
+      in_reset = !rst_reg_n || reg_high_edges <= 2;
+
+      if ((!rst_reg_n && reg_low_edges >= 4) || (rst_reg_n && reg_high_edges <= 2))
+        if (reg_ack)
+          fail("reg_ack high while the register block is in reset");
+
+      if (in_reset) begin
+        reg_reset_seen = 1;
+      end
+      else begin
+        if (reg_ack && !ack_last && !reg_req)
+          fail("reg_ack rose while reg_req was low");
+        if (!reg_ack && ack_last && reg_req && !reg_reset_seen)
+          fail("reg_ack fell while reg_req was high");
+        if (reg_ack && ack_last && !reg_write && reg_req && reg_rdata != rdata_last)
+          fail("reg_rdata changed while reg_ack was high");
+        if (reg_ack && !reg_req)
+          ack_after_release++;
+        else
+          ack_after_release = 0;
+        if (ack_after_release > 8)
+          fail("reg_ack still high 8 cycles after reg_req fell");
+        if (!reg_req && !reg_ack)
+          reg_reset_seen = 0;
+      end
+
+      ack_last   = reg_ack;
+      rdata_last = reg_rdata;
+    end
+  end
+
+  // ==========================================================================
+  // Sequencing helpers
+  // ==========================================================================
+
+  task automatic step(int cycles = 1);
+    repeat (cycles) @(clk_step);
+  endtask
+
+  task automatic finish_run();
+    $display("FIGURE header_deadlines %0d", header_deadlines);
+    $display("FIGURE header_latency_max %0d", header_latency_most);
+    $display("FIGURE cycles %0d", cycle_now);
+    if (error_count == 0)
+      $display("BENCH PASS");
+    else
+      $display("BENCH FAIL: %0d errors", error_count);
+    $finish;
+  endtask
+
+  function automatic logic [ADDR_W-1:0] random_base();
+    logic [ADDR_W-1:0] base;
+    base       = {rng.word(), rng.word()};
+    base[5:0]  = '0;
+    base[63]   = 1'b0;
+    base[40]   = 1'b1;
+    return base;
+  endfunction
+
+  task automatic send(int port, logic [INST_W-1:0] inst, int count = 1,
+                      longint start = -1, int gap = 0);
+    item_t  item;
+    longint at;
+    at = start < 0 ? cycle_now + 1 : start;
+    for (int i = 0; i < count; i++) begin
+      item.inst     = inst;
+      item.earliest = at;
+      driver[port].items.push_back(item);
+      at = at + gap + 1;
+    end
+  endtask
+
+  function automatic bit unit_idle();
+    return sb.quiet() && driver[0].idle() && driver[1].idle() && l1.unanswered() == 0 &&
+           !monitor[0].in_progress() && !monitor[1].in_progress();
+  endfunction
+
+  task automatic wait_quiet(string where, int limit = 3000);
+    int waited;
+    waited = 0;
+    while (!unit_idle() && waited < limit) begin
+      step();
+      waited++;
+    end
+    if (!unit_idle())
+      fail($sformatf("%s: unit not drained after %0d cycles (%0d rays held, %0d requests open)",
+                     where, limit, sb.held.size(), sb.requests.size()));
+    step(4);
+  endtask
+
+  task automatic wait_inputs_ready(string where, int limit = 400);
+    int waited;
+    waited = 0;
+    while (!(ray_in0_ready && ray_in1_ready) && waited < limit) begin
+      step();
+      waited++;
+    end
+    if (!(ray_in0_ready && ray_in1_ready))
+      fail($sformatf("%s: input ports not ready %0d cycles after the control set was sent", where, limit));
+  endtask
+
+  task automatic streams(int percent);
+    driver[0].workload       = workload;
+    driver[1].workload       = workload;
+    driver[0].stream_percent = percent;
+    driver[1].stream_percent = percent;
+  endtask
+
+  function automatic int find_packets(logic [INST_W-1:0] inst, output summary_t found[$]);
+    found.delete();
+    foreach (sb.history[i])
+      if (sb.history[i].inst == inst)
+        found.push_back(sb.history[i]);
+    return found.size();
+  endfunction
+
+  // ==========================================================================
+  // Resets
+  // ==========================================================================
+
+  task automatic core_reset(int edges = 32);
+    step();
+    core_waits = core_waits || !reg_committed;
+    sb.core_set_reset(reg_committed);
+    rst_n = 1'b0;
+    while (core_low_edges < edges)
+      step();
+    rst_n = 1'b1;
+  endtask
+
+  task automatic reg_reset(int edges = 8);
+    @(negedge clk_reg);
+    #0.7;
+    rst_reg_n       = 1'b0;
+
+    // Used only where the core stays in reset past the register reset, so
+    // that no resend can reach it
+    if (!rst_n) begin
+      core_waits = 1;
+      sb.core_set_reset(0);
+    end
+
+    model_age       = AGE_RESET;
+    model_base      = '0;
+    reg_committed   = 0;
+    snap_known      = 1;
+    foreach (snap_model[i])
+      snap_model[i] = '0;
+    while (reg_low_edges < edges)
+      @(posedge clk_reg);
+    @(negedge clk_reg);
+    #0.7;
+    rst_reg_n = 1'b1;
+  endtask
+
+  task automatic power_up(int core_edges, int reg_edges);
+    fork
+      begin
+        while (core_low_edges < core_edges)
+          step();
+        rst_n = 1'b1;
+      end
+      begin
+        while (reg_low_edges < reg_edges)
+          @(posedge clk_reg);
+        @(negedge clk_reg);
+        #0.7;
+        rst_reg_n = 1'b1;
+      end
+    join
+    powered = 1;
+    step(4);
+  endtask
+
+  // ==========================================================================
+  // Register host
+  // ==========================================================================
+
+  function automatic void expected_read(logic [7:0] addr, output logic [31:0] value,
+                                        output logic [31:0] mask);
+    logic [7:0] word;
+    word  = {addr[7:2], 2'b00};
+    mask  = '1;
+    value = '0;
+    case (word)
+      REG_ID:           value = ID_VALUE;
+      REG_AGE_LIMIT:    value = {17'd0, model_age};
+      REG_DESC_BASE_LO: value = {model_base[31:6], 6'd0};
+      REG_DESC_BASE_HI: value = model_base[63:32];
+      REG_COMMIT: begin
+        value = {31'd0, reg_committed};
+        if (reg_committed)
+          mask = 32'hFFFF_FFFD;
+      end
+      REG_SNAPSHOT:     mask  = 32'hFFFF_FFFE;
+      REG_RAYS_IN, REG_RAYS_OUT, REG_PACKETS, REG_CLOSE_FULL, REG_CLOSE_AGE, REG_CLOSE_EVICT: begin
+        value = snap_model[(word - REG_RAYS_IN) / 4];
+        if (!snap_known)
+          mask = '0;
+      end
+      default:          value = '0;
+    endcase
+  endfunction
+
+  function automatic void commit_model();
+    reg_committed     = 1;
+    committed_set.base = model_base;
+    committed_set.age  = model_age;
+    sb.commit(committed_set);
+    core_waits    = 0;
+    commit_raised = cycle_now;
+  endfunction
+
+  task automatic register_access(bit write, logic [7:0] addr, logic [31:0] wdata,
+                            output logic [31:0] rdata, input bit now = 0, input bit check = 1);
+    int          waited;
+    bit          reset_before_ack;
+    bit          reset_after_ack;
+    logic [7:0]  word;
+    logic [31:0] value;
+    logic [31:0] mask;
+
+    // Drive just after the falling edge, so that the port monitor, which
+    // samples at that edge, sees the values of the last rising edge
+    word = {addr[7:2], 2'b00};
+    if (!now) begin
+      @(negedge clk_reg);
+      #0.1;
+    end
+    reg_req   = 1'b1;
+    reg_write = write;
+    reg_addr  = {addr[7:2], 2'(host_rng.below(4))};
+    reg_wdata = wdata;
+    reset_before_ack = 0;
+    reset_after_ack  = 0;
+    if (write && word == REG_COMMIT && wdata[0])
+      commit_model();
+    if (write && word == REG_SNAPSHOT && wdata[0]) begin
+      snap_known      = 0;
+      snapshot_raised = cycle_now;
+    end
+
+    // Acknowledge, waiting afresh after a register reset
+    waited = 0;
+    forever begin
+      @(negedge clk_reg);
+      if (!rst_reg_n || reg_high_edges <= 2) begin
+        waited           = 0;
+        reset_before_ack = 1;
+        continue;
+      end
+      if (reg_ack)
+        break;
+      waited++;
+      if (waited > 64) begin
+        fail($sformatf("no reg_ack for the access to %h", addr));
+        break;
+      end
+    end
+    rdata = reg_rdata;
+
+    #0.1;
+    reg_req   = 1'b0;
+    reg_write = host_rng.chance(50);
+    reg_addr  = host_rng.word();
+    reg_wdata = host_rng.word();
+
+    waited = 0;
+    forever begin
+      @(negedge clk_reg);
+      if (!rst_reg_n)
+        reset_after_ack = 1;
+      if (!reg_ack)
+        break;
+      waited++;
+      if (waited > 16) begin
+        fail($sformatf("reg_ack stays high after the access to %h", addr));
+        break;
+      end
+    end
+
+    // Register model. A write cut by a register reset after its acknowledge
+    // is lost, and one answered after the reset is done then.
+    if (reset_after_ack) begin
+      if (write && word == REG_SNAPSHOT && wdata[0])
+        snap_known = 0;
+    end
+    else if (write) begin
+      case (word)
+        REG_AGE_LIMIT:    model_age         = wdata[14:0];
+        REG_DESC_BASE_LO: model_base[31:6]  = wdata[31:6];
+        REG_DESC_BASE_HI: model_base[63:32] = wdata;
+        REG_COMMIT:       if (wdata[0] && reset_before_ack) commit_model();
+        REG_SNAPSHOT:     if (wdata[0] && reset_before_ack) snap_known = 0;
+        default: ;
+      endcase
+    end
+    else if (check) begin
+      expected_read(addr, value, mask);
+      if ((rdata & mask) != (value & mask))
+        fail($sformatf("register %h reads %h, expected %h (mask %h)", word, rdata, value, mask));
+    end
+  endtask
+
+  task automatic write_register(logic [7:0] addr, logic [31:0] wdata, input bit now = 0);
+    logic [31:0] unused;
+    register_access(1, addr, wdata, unused, now);
+  endtask
+
+  task automatic read_register(logic [7:0] addr, output logic [31:0] rdata, input bit now = 0,
+                         input bit check = 1);
+    register_access(0, addr, '0, rdata, now, check);
+  endtask
+
+  task automatic check_register(logic [7:0] addr);
+    logic [31:0] unused;
+    register_access(0, addr, '0, unused);
+  endtask
+
+  task automatic wait_delivered(string where);
+    logic [31:0] value;
+    int          polls;
+    polls = 0;
+    value = '0;
+    while (!value[1] && polls < 40) begin
+      read_register(REG_COMMIT, value);
+      polls++;
+    end
+    if (!value[1])
+      fail($sformatf("%s: DELIVERED not set 40 reads after COMMIT", where));
+    else
+      sb.settle();
+  endtask
+
+  task automatic commit(int age, logic [ADDR_W-1:0] base, string where);
+    write_register(REG_AGE_LIMIT, age);
+    write_register(REG_DESC_BASE_LO, base[31:0]);
+    write_register(REG_DESC_BASE_HI, base[63:32]);
+    write_register(REG_COMMIT, 32'h1);
+    wait_delivered(where);
+  endtask
+
+  task automatic configure(int age, logic [ADDR_W-1:0] base, string where);
+    commit(age, base, where);
+    wait_inputs_ready(where);
+  endtask
+
+  task automatic busy_clear(string where);
+    logic [31:0] status;
+    int          polls;
+    polls  = 0;
+    status = 32'h1;
+    while (status[0] && polls < 40) begin
+      read_register(REG_SNAPSHOT, status);
+      polls++;
+    end
+    if (status[0])
+      fail($sformatf("%s: BUSY still set 40 reads after SNAPSHOT", where));
+  endtask
+
+  task automatic snapshot(output logic [31:0] value[COUNTERS], input string where);
+    write_register(REG_SNAPSHOT, 32'h1);
+    busy_clear(where);
+    for (int i = 0; i < COUNTERS; i++)
+      read_register(REG_RAYS_IN + 8'(4 * i), value[i]);
+  endtask
+
+  // Counters after traffic has stopped equal the bench's own counts
+  task automatic counters_check(string where);
+    longint      expected[COUNTERS];
+    logic [31:0] value[COUNTERS];
+    string       names[COUNTERS];
+    names = '{"RAYS_IN", "RAYS_OUT", "PACKETS", "CLOSE_FULL", "CLOSE_AGE", "CLOSE_EVICT"};
+    snapshot(value, where);
+    sb.counts(expected);
+    for (int i = 0; i < COUNTERS; i++) begin
+      if (value[i] != expected[i][31:0])
+        fail($sformatf("%s: %s reads %0d, bench counted %0d", where, names[i], value[i], expected[i]));
+      snap_model[i] = value[i];
+    end
+    snap_known = 1;
+  endtask
+
+  task automatic reset_values_check();
+    check_register(REG_ID);
+    check_register(REG_AGE_LIMIT);
+    check_register(REG_DESC_BASE_LO);
+    check_register(REG_DESC_BASE_HI);
+    check_register(REG_COMMIT);
+    check_register(REG_SNAPSHOT);
+    for (int i = 0; i < COUNTERS; i++)
+      check_register(REG_RAYS_IN + 8'(4 * i));
+    check_register(8'h18);
+    check_register(8'hFC);
+  endtask
+
+  // ==========================================================================
+  // Probe: one ray to a fresh instance closes by age with the expected set
+  // ==========================================================================
+
+  task automatic probe(logic [ADDR_W-1:0] base, int age, string where);
+    logic [INST_W-1:0] inst;
+    summary_t          found[$];
+    longint            open_time;
+    inst = pool.fresh(rng.below(SLICES));
+    send(rng.below(2), inst);
+    wait_quiet(where);
+    if (find_packets(inst, found) != 1) begin
+      fail($sformatf("%s: probe instance %h left in %0d packets", where, inst, found.size()));
+      return;
+    end
+    open_time = found[0].requested - found[0].first_taken;
+    if (found[0].base != base)
+      fail($sformatf("%s: fetch used DESC_BASE %h, expected %h", where, found[0].base, base));
+    if (found[0].cause != CAUSE_AGE || open_time < age || open_time > age + sb.close_slack)
+      fail($sformatf("%s: probe closed with cause %0d after %0d cycles, AGE_LIMIT %0d",
+                     where, found[0].cause, open_time, age));
+  endtask
+
+  // ==========================================================================
+  // Sustained streams: workload, quarter rate and crowded
+  // ==========================================================================
+
+  task automatic print_window(string name);
+    real    cycles;
+    real    fraction;
+    longint busiest;
+    cycles  = real'(window_end - window_start);
+    busiest = 0;
+    foreach (window_slice_access[s])
+      if (window_slice_access[s] > busiest)
+        busiest = window_slice_access[s];
+
+    $display("FIGURE %s_start_ns %0.1f", name, real'(window_start) * clk_period);
+    $display("FIGURE %s_end_ns %0.1f", name, real'(window_end) * clk_period);
+    if (name == "workload")
+      $display("FIGURE rays_per_cycle %0.3f", real'(lane_rays) / cycles);
+    else
+      $display("FIGURE %s_rays_per_cycle %0.3f", name, real'(lane_rays) / cycles);
+    $display("FIGURE %s_rays_in_per_cycle %0.3f", name, real'(window_rays_in) / cycles);
+    $display("FIGURE %s_lane_ray_cycles %0d", name, lane_rays);
+    $display("FIGURE %s_lane_header_cycles %0d", name, lane_headers);
+    $display("FIGURE %s_lane_idle_waiting_cycles %0d", name, lane_waiting);
+    $display("FIGURE %s_lane_idle_empty_cycles %0d", name, lane_empty);
+    $display("FIGURE %s_lane_stalled_cycles %0d", name, lane_stalled);
+    $display("FIGURE %s_input_stall_cycles %0d", name, input_stalls);
+
+    // Derived, not measured. Every ray is written once and read once, and a
+    // slice enables its SRAMs only in a cycle with one of those accesses.
+    fraction = 0.0;
+    foreach (window_slice_access[s])
+      fraction += real'(window_slice_access[s]) / cycles / real'(SLICES);
+    $display("FIGURE %s_sram_enable_fraction %0.3f", name, fraction);
+    $display("FIGURE %s_sram_enable_fraction_max %0.3f", name, real'(busiest) / cycles);
+  endtask
+
+  task automatic run_sustained(string name, int live, int percent);
+    logic [ADDR_W-1:0] base;
+    int                waited;
+
+    power_up(40, 10);
+    reset_values_check();
+    base = random_base();
+    configure(1024, base, name);
+
+    l1.latency_min = 10;
+    l1.latency_max = 30;
+    workload = new(pool, live, 4 * DEPTH);
+    streams(percent);
+
+    // Window opens once 2,000 rays have entered
+    waited = 0;
+    while (driver[0].taken + driver[1].taken < 2000 && waited < 20000) begin
+      step();
+      waited++;
+    end
+    if (waited >= 20000)
+      fail($sformatf("%s: 2,000 rays not taken after %0d cycles", name, waited));
+    window_start = cycle_now;
+    window_end   = cycle_now + 2000;
+    window_on    = 1;
+    step(2000);
+    window_on = 0;
+    print_window(name);
+
+    // Drain with a short age limit
+    streams(0);
+    commit(64, base, name);
+    wait_quiet(name);
+    sb.drained_check(name);
+    counters_check(name);
+    $display("FIGURE %s_close_full %0d", name, sb.close_full);
+    $display("FIGURE %s_close_age %0d", name, sb.close_age);
+    $display("FIGURE %s_close_evict %0d", name, sb.close_evict);
+  endtask
+
+  task automatic run_idle();
+    power_up(40, 10);
+    configure(1024, random_base(), "idle");
+    step(100);
+    window_start = cycle_now;
+    step(2000);
+    window_end = cycle_now;
+    $display("FIGURE idle_start_ns %0.1f", real'(window_start) * clk_period);
+    $display("FIGURE idle_end_ns %0.1f", real'(window_end) * clk_period);
+    $display("FIGURE idle_rays_per_cycle %0.3f", 0.0);
+    if (!(ray_in0_ready && ray_in1_ready))
+      fail("idle: input ports not ready");
+    counters_check("idle");
+  endtask
+
+  // ==========================================================================
+  // Directed cases
+  // ==========================================================================
+
+  task automatic run_directed();
+    logic [ADDR_W-1:0] base;
+    logic [INST_W-1:0] inst[4];
+    logic [INST_W-1:0] names[$];
+    summary_t          found[$];
+    longint            start;
+    int                age;
+    int                evicted;
+
+    power_up(40, 10);
+    base = random_base();
+    configure(400, base, "directed");
+    l1.latency_min = 2;
+    l1.latency_max = 2;
+    sb.close_time_check = 1;
+
+    // Three fills on consecutive cycles in one slice, then another slice
+    for (int k = 0; k < 3; k++)
+      inst[k] = pool.fresh(3);
+    inst[3] = pool.fresh(5);
+    start = cycle_now + 4;
+    for (int i = 0; i < 15; i++)
+      for (int k = 0; k < 3; k++)
+        send(0, inst[k], 1, start + 3 * i + k);
+    send(1, inst[3], 15, start);
+    for (int k = 0; k < 3; k++)
+      send(0, inst[k], 1, start + 60 + k);
+    send(1, inst[3], 1, start + 63);
+    wait_quiet("three fills");
+    for (int k = 0; k < 4; k++)
+      if (find_packets(inst[k], found) != 1 || found[0].cause != CAUSE_FULL)
+        fail($sformatf("three fills: instance %h not sent as one full bin", inst[k]));
+
+    // Two fills in one slice from both ports, responses back to back
+    inst[0] = pool.fresh(2);
+    inst[1] = pool.fresh(2);
+    start   = cycle_now + 4;
+    send(0, inst[0], DEPTH, start);
+    send(1, inst[1], DEPTH, start);
+    wait_quiet("two fills");
+
+    // Three age closes on consecutive cycles, then another slice
+    commit(48, base, "directed");
+    age = 48;
+    for (int k = 0; k < 3; k++)
+      inst[k] = pool.fresh(6);
+    inst[3] = pool.fresh(1);
+    start = cycle_now + 80;
+    for (int k = 0; k < 3; k++)
+      send(0, inst[k], 1, start + k);
+    send(1, inst[3], 1, start + 3);
+    wait_quiet("three age closes");
+
+    // Age expiry with a hit in the same cycle, swept around the limit
+    for (int offset = -3; offset <= 3; offset++) begin
+      inst[0] = pool.fresh(rng.below(SLICES));
+      start   = cycle_now + 80;
+      send(0, inst[0], 1, start);
+      send(0, inst[0], 1, start + age + offset);
+      wait_quiet($sformatf("hit at age expiry %0d", offset));
+    end
+
+    // Fill the cycle before, at and after age expiry
+    for (int offset = -5; offset <= 3; offset++) begin
+      inst[0] = pool.fresh(rng.below(SLICES));
+      start   = cycle_now + 80;
+      send(0, inst[0], DEPTH - 1, start);
+      send(0, inst[0], 1, start + age + offset);
+      wait_quiet($sformatf("fill at age expiry %0d", offset));
+      void'(find_packets(inst[0], found));
+      foreach (found[i])
+        if (found[i].count == DEPTH && found[i].cause != CAUSE_FULL)
+          fail("full bin closed by another cause");
+    end
+
+    // One bin filled back to back, the next ray opens another
+    inst[0] = pool.fresh(rng.below(SLICES));
+    send(0, inst[0], DEPTH + 1);
+    wait_quiet("back-to-back fill");
+    if (find_packets(inst[0], found) != 2 || found[0].cause != CAUSE_FULL || found[1].count != 1)
+      fail("back-to-back fill: expected one full bin and one single ray");
+
+    // A 48-ray burst to one instance
+    inst[0] = pool.fresh(rng.below(SLICES));
+    start   = cycle_now + 4;
+    send(0, inst[0], 3 * DEPTH / 2, start);
+    send(1, inst[0], 3 * DEPTH / 2, start);
+    wait_quiet("48-ray burst");
+    if (find_packets(inst[0], found) != 3)
+      fail($sformatf("48-ray burst left in %0d packets", found.size()));
+
+    // Eviction after a hit: every bin of a slice open, the oldest hit, then
+    // a new instance. The age limit is raised so that only eviction closes.
+    commit(2000, base, "directed");
+    sb.close_time_check = 0;
+    for (int pass = 0; pass < 2; pass++) begin
+      names.delete();
+      for (int k = 0; k <= BINS; k++)
+        names.push_back(pool.fresh(4));
+      start = cycle_now + 4;
+      for (int k = 0; k < BINS; k++)
+        send(0, names[k], 1, start + 2 * k);
+      start = start + 2 * BINS + 20;
+      send(0, names[0], 1, start);
+      send(pass, names[BINS], 1, start + 1 - pass);
+      step(300);
+
+      // On one port the hit comes first, from two ports either ray may
+      if (find_packets(names[0], found) < 1 || found[0].cause != CAUSE_EVICT)
+        fail($sformatf("eviction after a hit: oldest instance %h not evicted", names[0]));
+      else if (pass == 0 && (found.size() != 1 || found[0].count != 2))
+        fail($sformatf("eviction after a hit: instance %h not sent once with both rays", names[0]));
+      evicted = 0;
+      for (int k = 1; k <= BINS; k++)
+        evicted += find_packets(names[k], found);
+      if (evicted > pass)
+        fail($sformatf("eviction after a hit: %0d more bins closed", evicted));
+      commit(48, base, "directed");
+      wait_quiet("eviction after a hit");
+      commit(2000, base, "directed");
+    end
+    commit(48, base, "directed");
+    sb.close_time_check = 1;
+
+    // One-ray packet stalled after a header beat while the next response
+    // for the same slice arrives
+    for (int variant = 0; variant < 6; variant++) begin
+      inst[0] = pool.fresh(7);
+      inst[1] = pool.fresh(7);
+      for (int port = 0; port < 2; port++) begin
+        monitor[port].stall_inst   = inst[0];
+        monitor[port].stall_beat   = variant % 2;
+        monitor[port].stall_length = 40;
+        monitor[port].stall_armed  = 1;
+      end
+      start = cycle_now + 4;
+      send(0, inst[0], 1, start);
+      send(1, inst[1], 1, start + variant / 2 * 2);
+      wait_quiet($sformatf("stalled one-ray packet %0d", variant));
+      monitor[0].stall_armed = 0;
+      monitor[1].stall_armed = 0;
+      if (find_packets(inst[0], found) != 1 || found[0].count != 1)
+        fail("stalled one-ray packet: first instance not sent as one ray");
+    end
+
+    sb.drained_check("directed");
+    counters_check("directed");
+  endtask
+
+  // ==========================================================================
+  // Resets
+  // ==========================================================================
+
+  task automatic run_resets();
+    logic [ADDR_W-1:0] base;
+    logic [ADDR_W-1:0] half;
+    logic [31:0]       value;
+    longint            requests;
+
+    // Minimum lengths from the start state
+    power_up(32, 8);
+    reset_values_check();
+    base = random_base();
+    configure(70, base, "resets");
+    l1.latency_min = 4;
+    l1.latency_max = 12;
+    workload = new(pool, 4, 4 * DEPTH);
+
+    // Core reset alone in mid-traffic. The streams keep offering, so a ray
+    // waits at each input in the first cycle after the reset.
+    streams(60);
+    step(300);
+    core_reset(32);
+    step(250);
+    streams(0);
+    wait_quiet("core reset alone");
+    check_register(REG_AGE_LIMIT);
+    check_register(REG_DESC_BASE_LO);
+    check_register(REG_DESC_BASE_HI);
+    check_register(REG_COMMIT);
+    counters_check("core reset alone");
+    probe(base, 70, "after core reset");
+
+    // Register reset alone in mid-traffic, with a read in its first cycle
+    streams(60);
+    step(200);
+    reg_reset(8);
+    read_register(REG_ID, value, 1);
+    reset_values_check();
+    step(200);
+    streams(0);
+    wait_quiet("register reset alone");
+    probe(base, 70, "after register reset");
+
+    // A base written in halves without COMMIT is never used
+    half = random_base();
+    write_register(REG_DESC_BASE_LO, half[31:0]);
+    probe(base, 70, "low half written");
+    write_register(REG_DESC_BASE_HI, half[63:32]);
+    probe(base, 70, "both halves written");
+
+    // Core reset with nothing committed, after which the core waits for a set
+    core_reset(32);
+    inst_offer_check();
+    write_register(REG_AGE_LIMIT, 90);
+    write_register(REG_COMMIT, 32'h1);
+    wait_delivered("commit after waiting");
+    wait_inputs_ready("commit after waiting");
+    wait_quiet("commit after waiting");
+    probe(half, 90, "set committed after waiting");
+
+    // Both resets at their minimum lengths, in either order, mid-traffic
+    for (int order = 0; order < 2; order++) begin
+      streams(60);
+      step(150);
+      fork
+        begin
+          if (order == 1)
+            step(6);
+          core_reset(32);
+        end
+        begin
+          if (order == 0)
+            step(6);
+          reg_reset(8);
+        end
+      join
+      streams(0);
+      step(100);
+      reset_values_check();
+      base = random_base();
+      configure(70, base, "both resets");
+      wait_quiet("both resets");
+      counters_check("both resets");
+      probe(base, 70, "after both resets");
+    end
+
+    // Core reset within three cycles of an L1 request
+    for (int delay = 0; delay <= 3; delay++) begin
+      streams(40);
+      requests = l1.requests;
+      for (int waited = 0; waited < 2000 && l1.requests == requests; waited++)
+        step();
+      step(delay);
+      core_reset(32);
+      step(200);
+      streams(0);
+      wait_quiet("core reset after a request");
+    end
+    probe(base, 70, "after core resets near requests");
+
+    // Register requests made during a register reset are answered after it
+    for (int access = 0; access < 2; access++)
+      fork
+        reg_reset(8);
+        begin
+          while (reg_low_edges < 4)
+            @(posedge clk_reg);
+          if (access == 0)
+            write_register(REG_AGE_LIMIT, 32'h55);
+          else
+            read_register(REG_ID, value);
+          check_register(REG_AGE_LIMIT);
+        end
+      join
+
+    // Registers answer while the core is in reset
+    fork
+      core_reset(64);
+      begin
+        step(8);
+        check_register(REG_AGE_LIMIT);
+        check_register(REG_ID);
+      end
+    join
+
+    base = random_base();
+    configure(70, base, "end of resets");
+    wait_quiet("end of resets");
+    counters_check("end of resets");
+  endtask
+
+  // A ray offered to a core without a control set stays untaken
+  task automatic inst_offer_check();
+    longint taken;
+    taken = driver[0].taken;
+    send(0, pool.fresh(0));
+    step(300);
+    if (driver[0].taken != taken)
+      fail("a ray was taken while the core held no control set");
+  endtask
+
+  // ==========================================================================
+  // Resets across clock-crossing transfers
+  // ==========================================================================
+
+  // Counter sets after a snapshot cut by a reset are old, new or all zero
+  function automatic void snapshot_consistent(logic [31:0] value[COUNTERS], logic [31:0] old[COUNTERS],
+                                              longint current[COUNTERS], string where);
+    bit is_old;
+    bit is_new;
+    bit is_zero;
+    is_old  = 1;
+    is_new  = 1;
+    is_zero = 1;
+    for (int i = 0; i < COUNTERS; i++) begin
+      if (value[i] != old[i])
+        is_old = 0;
+      if (value[i] != current[i][31:0])
+        is_new = 0;
+      if (value[i] != 0)
+        is_zero = 0;
+    end
+    if (!is_old && !is_new && !is_zero)
+      fail($sformatf("%s: snapshot mixes sets (RAYS_IN %0d RAYS_OUT %0d PACKETS %0d)",
+                     where, value[0], value[1], value[2]));
+  endfunction
+
+  task automatic run_sweep();
+    logic [ADDR_W-1:0] base;
+    logic [ADDR_W-1:0] next_base;
+    int                age;
+    int                next_age;
+    logic [31:0]       old[COUNTERS];
+    logic [31:0]       value[COUNTERS];
+    longint            current[COUNTERS];
+    summary_t          found[$];
+    logic [INST_W-1:0] inst;
+    longint            open_time;
+    bit                matched;
+
+    power_up(32, 8);
+    base = random_base();
+    age  = 20;
+    configure(age, base, "sweep");
+    l1.latency_min = 2;
+    l1.latency_max = 4;
+    sb.close_time_check = 1;
+
+    // Core reset at each cycle of a commit's transfer
+    for (int delay = 0; delay < 28; delay++) begin
+      next_base = random_base();
+      next_age  = age == 20 ? 50 : 20;
+      write_register(REG_AGE_LIMIT, next_age);
+      write_register(REG_DESC_BASE_LO, next_base[31:0]);
+      write_register(REG_DESC_BASE_HI, next_base[63:32]);
+      commit_raised = -1;
+      fork
+        write_register(REG_COMMIT, 32'h1);
+        begin
+          while (commit_raised < 0)
+            step();
+          step(delay);
+          core_reset(32);
+        end
+      join
+      wait_inputs_ready("core reset across a commit");
+      wait_delivered("core reset across a commit");
+      base = next_base;
+      age  = next_age;
+      probe(base, age, $sformatf("core reset %0d cycles into a commit", delay));
+    end
+
+    // Core reset at each cycle of a snapshot's transfer
+    counters_check("before snapshot sweep");
+    for (int delay = 0; delay < 30; delay++) begin
+      send(rng.below(2), pool.fresh(rng.below(SLICES)), 1 + delay % 3);
+      wait_quiet("snapshot sweep traffic");
+      foreach (old[i])
+        old[i] = snap_model[i];
+      sb.counts(current);
+      snapshot_raised = -1;
+      fork
+        begin
+          write_register(REG_SNAPSHOT, 32'h1);
+          busy_clear("core reset during a snapshot");
+        end
+        begin
+          while (snapshot_raised < 0)
+            step();
+          step(delay);
+          core_reset(32);
+        end
+      join
+      for (int i = 0; i < COUNTERS; i++)
+        read_register(REG_RAYS_IN + 8'(4 * i), value[i], 0, 0);
+      snapshot_consistent(value, old, current, $sformatf("core reset %0d cycles into a snapshot", delay));
+      foreach (value[i])
+        snap_model[i] = value[i];
+      snap_known = 1;
+      wait_inputs_ready("snapshot sweep");
+      counters_check("after snapshot sweep step");
+    end
+
+    // Register reset at each cycle of a commit's transfer, after which the
+    // core keeps the old set or takes the new one whole
+    for (int delay = 0; delay < 24; delay++) begin
+      next_base = random_base();
+      next_age  = age == 20 ? 50 : 20;
+      write_register(REG_AGE_LIMIT, next_age);
+      write_register(REG_DESC_BASE_LO, next_base[31:0]);
+      write_register(REG_DESC_BASE_HI, next_base[63:32]);
+      commit_raised = -1;
+      fork
+        write_register(REG_COMMIT, 32'h1);
+        begin
+          while (commit_raised < 0)
+            step();
+          step(delay);
+          reg_reset(8);
+        end
+      join
+      step(40);
+      inst = pool.fresh(rng.below(SLICES));
+      send(0, inst);
+      wait_quiet("register reset across a commit");
+      if (find_packets(inst, found) != 1) begin
+        fail("register reset across a commit: probe not sent");
+      end
+      else begin
+        open_time = found[0].requested - found[0].first_taken;
+        matched   = 0;
+        if (found[0].base == base && open_time >= age && open_time <= age + sb.close_slack)
+          matched = 1;
+        if (found[0].base == next_base && open_time >= next_age && open_time <= next_age + sb.close_slack)
+          matched = 1;
+        if (found[0].base == 0 && open_time >= AGE_RESET && open_time <= AGE_RESET + sb.close_slack)
+          matched = 1;
+        if (!matched)
+          fail($sformatf("register reset %0d cycles into a commit: DESC_BASE %h with age %0d is no whole set",
+                         delay, found[0].base, open_time));
+      end
+      base = random_base();
+      age  = next_age;
+      commit(age, base, "register reset across a commit");
+    end
+
+    // Register reset at each cycle of a snapshot's transfer
+    for (int delay = 0; delay < 12; delay++) begin
+      send(rng.below(2), pool.fresh(rng.below(SLICES)), 2);
+      wait_quiet("register reset snapshot traffic");
+      sb.counts(current);
+      snapshot_raised = -1;
+      fork
+        begin
+          logic [31:0] unused;
+          register_access(1, REG_SNAPSHOT, 32'h1, unused);
+        end
+        begin
+          while (snapshot_raised < 0)
+            step();
+          step(delay);
+          reg_reset(8);
+        end
+      join
+      busy_clear("register reset during a snapshot");
+      foreach (old[i])
+        old[i] = '0;
+      for (int i = 0; i < COUNTERS; i++)
+        read_register(REG_RAYS_IN + 8'(4 * i), value[i], 0, 0);
+      snapshot_consistent(value, old, current, $sformatf("register reset %0d cycles into a snapshot", delay));
+      counters_check("after register reset snapshot step");
+      base = random_base();
+      commit(age, base, "register reset snapshot step");
+    end
+
+    wait_quiet("end of sweep");
+    counters_check("end of sweep");
+  endtask
+
+  // ==========================================================================
+  // Register traffic with back-pressure everywhere
+  // ==========================================================================
+
+  task automatic snapshot_bounds();
+    longint      counted_before[COUNTERS];
+    longint      counted_after[COUNTERS];
+    longint      fetches_before;
+    longint      headers_after;
+    logic [31:0] value[COUNTERS];
+    sb.counts(counted_before);
+    fetches_before = sb.fetches;
+    snapshot(value, "snapshot during traffic");
+    sb.counts(counted_after);
+    headers_after = sb.headers;
+    if (value[0] + 8 < counted_before[0] || value[0] > counted_after[0])
+      fail($sformatf("RAYS_IN %0d outside %0d to %0d", value[0], counted_before[0], counted_after[0]));
+    if (value[1] + 8 < counted_before[1] || value[1] > counted_after[1])
+      fail($sformatf("RAYS_OUT %0d outside %0d to %0d", value[1], counted_before[1], counted_after[1]));
+    if (value[2] + 2 < counted_before[2] || value[2] > headers_after)
+      fail($sformatf("PACKETS %0d outside %0d to %0d", value[2], counted_before[2], headers_after));
+    if (longint'(value[3]) + value[4] + value[5] < fetches_before)
+      fail($sformatf("%0d closes counted, %0d fetches seen", value[3] + value[4] + value[5], fetches_before));
+    if (value[1] > value[0] || value[2] > value[3] + value[4] + value[5])
+      fail("snapshot counters disagree with each other");
+    foreach (value[i])
+      snap_model[i] = value[i];
+    snap_known = 1;
+  endtask
+
+  task automatic run_traffic();
+    logic [ADDR_W-1:0] base;
+    logic [7:0]        addresses[$];
+    logic [7:0]        addr;
+    logic [31:0]       value;
+    bit                running;
+    int                choice;
+
+    power_up(40, 10);
+    base = random_base();
+    configure(300, base, "traffic");
+    l1.latency_min      = 5;
+    l1.latency_max      = 40;
+    l1.ready_percent    = 60;
+    l1.present_percent  = 80;
+    monitor[0].ready_percent = 70;
+    monitor[1].ready_percent = 70;
+    workload = new(pool, 6, 4 * DEPTH);
+    streams(70);
+    addresses = '{8'h00, 8'h04, 8'h08, 8'h0C, 8'h10, 8'h14, 8'h18, 8'h1C,
+                  8'h20, 8'h24, 8'h28, 8'h2C, 8'h30, 8'h34, 8'h38, 8'h3C, 8'h80, 8'hFC};
+
+    running = 1;
+    fork
+      begin
+        step(4000);
+        running = 0;
+      end
+      while (running) begin
+        choice = host_rng.below(100);
+        addr   = addresses[host_rng.below(addresses.size())];
+        if (choice < 40) begin
+          check_register(addr);
+        end
+        else if (choice < 55) begin
+          case (host_rng.below(3))
+            0: write_register(REG_AGE_LIMIT, host_rng.range(150, 600) | (host_rng.word() & 32'hFFFF_8000));
+            1: write_register(REG_DESC_BASE_LO, host_rng.word());
+            default: write_register(REG_DESC_BASE_HI, host_rng.word() | 32'h100);
+          endcase
+        end
+        else if (choice < 65) begin
+          // Read-only and unnamed addresses ignore writes
+          if (addr != REG_AGE_LIMIT && addr != REG_DESC_BASE_LO && addr != REG_DESC_BASE_HI &&
+              addr != REG_COMMIT && addr != REG_SNAPSHOT) begin
+            write_register(addr, host_rng.word());
+            check_register(addr);
+          end
+        end
+        else if (choice < 75) begin
+          write_register(REG_COMMIT, 32'h1);
+          wait_delivered("commit during traffic");
+        end
+        else if (choice < 85) begin
+          snapshot_bounds();
+        end
+        else begin
+          repeat (host_rng.range(1, 20))
+            @(negedge clk_reg);
+        end
+      end
+    join
+
+    streams(0);
+    l1.ready_percent         = 100;
+    l1.present_percent       = 100;
+    monitor[0].ready_percent = 100;
+    monitor[1].ready_percent = 100;
+    commit(64, model_base, "traffic drain");
+    wait_quiet("traffic");
+    sb.drained_check("traffic");
+    counters_check("traffic");
+  endtask
+
+  // ==========================================================================
+  // Tracker full with a long L1 latency and many short bins
+  // ==========================================================================
+
+  task automatic run_tracker();
+    logic [ADDR_W-1:0] base;
+
+    power_up(40, 10);
+    base = random_base();
+    configure(30, base, "tracker");
+    l1.latency_min = 90;
+    l1.latency_max = 120;
+    workload = new(pool, BINS / 2, 4 * DEPTH);
+    streams(50);
+    step(1500);
+    streams(0);
+    wait_quiet("tracker");
+    sb.drained_check("tracker");
+    counters_check("tracker");
+    $display("FIGURE tracker_most_outstanding %0d", l1.most_pending);
+    if (l1.most_pending < TRACKER)
+      fail($sformatf("tracker run reached only %0d outstanding requests", l1.most_pending));
+  endtask
+
+  // ==========================================================================
+  // Main sequence
+  // ==========================================================================
+
+  initial begin
+    void'($value$plusargs("test=%s", test_name));
+    void'($value$plusargs("seed=%d", seed));
+
+    rng        = new(seed);
+    ready_rng  = new(seed + 101);
+    host_rng   = new(seed + 202);
+    name_rng   = new(seed + 303);
+    l1_rng     = new(seed + 404);
+    port0_rng  = new(seed + 505);
+    port1_rng  = new(seed + 606);
+    pool       = new(name_rng);
+    sb         = new();
+    l1         = new(l1_rng, sb);
+    driver[0]  = new(0, port0_rng, sb);
+    driver[1]  = new(1, port1_rng, sb);
+    monitor[0] = new(0, sb);
+    monitor[1] = new(1, sb);
+    foreach (snap_model[i])
+      snap_model[i] = '0;
+    foreach (window_slice_access[s])
+      window_slice_access[s] = 0;
+    sb.discard();
+    l1.reset();
+
+    case (test_name)
+      "workload": watchdog_cycles = 12000;
+      "quarter":  watchdog_cycles = 16000;
+      "crowded":  watchdog_cycles = 16000;
+      "idle":     watchdog_cycles = 5000;
+      default:    watchdog_cycles = 60000;
+    endcase
+    bench_ready = 1;
+
+    case (test_name)
+      "workload": run_sustained("workload", BINS / 2, 100);
+      "quarter":  run_sustained("quarter", BINS / 2, 25);
+      "crowded":  run_sustained("crowded", BINS + BINS / 2, 100);
+      "idle":     run_idle();
+      "directed": run_directed();
+      "resets":   run_resets();
+      "sweep":    run_sweep();
+      "traffic":  run_traffic();
+      "tracker":  run_tracker();
+      default:    fail($sformatf("unknown test %s", test_name));
+    endcase
+
+    finish_run();
+  end
+
 endmodule

@@ -1,0 +1,28 @@
+# ============================================================================
+# floorplan.tcl - rbu_top scan swap and outline
+# ============================================================================
+
+source $::env(PROJECT)/flow/lib/scan.tcl
+
+# Scan flops, all but the reset synchronizers
+set synchronizers [concat [reset_synchronizer rst_n] [reset_synchronizer rst_reg_n]]
+scan_swap_flops $synchronizers
+join_gate_test_enable OR2x2_ASAP7_75t_L
+
+# Outline from the slice: two rows of four, 12 um channels between columns,
+# the spine between the rows and the slices 2 um in from the die edge
+set slice [[ord::get_db] findMaster rbu_slice]
+set dbu [[ord::get_db_block] getDbUnitsPerMicron]
+set slice_width  [expr {double([$slice getWidth]) / $dbu}]
+set slice_height [expr {double([$slice getHeight]) / $dbu}]
+set channel 12.0
+set margin 2.16
+set spine [expr {round(76.0 / 0.54) * 0.54}]
+
+set width  [expr {4 * $slice_width + 3 * $channel + 2 * $margin}]
+set height [expr {2 * $slice_height + $spine + 2 * $margin}]
+set ::env(DIE_AREA)  [format "0 0 %.3f %.3f" $width $height]
+set ::env(CORE_AREA) $::env(DIE_AREA)
+
+utl::info FLW 908 [format "Slice %.3f x %.3f um, top %.3f x %.3f um (%.3f:1), spine %.2f um." \
+  $slice_width $slice_height $width $height [expr {$width / $height}] $spine]

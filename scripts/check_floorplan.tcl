@@ -1,0 +1,239 @@
+# ============================================================================
+# check_floorplan.tcl - placed block against floorplan and scan targets
+# ============================================================================
+
+read_lef $::env(TECH_LEF)
+read_lef $::env(SC_LEF)
+foreach lef $::env(ADDITIONAL_LEFS) {
+  read_lef $lef
+}
+read_db $::env(RESULTS_DIR)/$::env(FLOW_STAGE).odb
+
+set failures 0
+proc judge {ok message} {
+  global failures
+  if {$ok} {
+    puts "pass $message"
+  } else {
+    puts "FAIL $message"
+    incr failures
+  }
+}
+
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+set level [$block getName]
+set die [$block getDieArea]
+set core [$block getCoreArea]
+proc um {value} {
+  global dbu
+  return [expr {double($value) / $dbu}]
+}
+
+# ---------------------------------------------------------------------------
+# Targets
+# ---------------------------------------------------------------------------
+# Utilization is judged on the final layout within 2 points of 53%. Before
+# the clock tree and hold repair it may lie up to 5 points lower.
+set targets {
+  rbu_slice {
+    utilization {48.0 55.0}
+    max_layer   M6
+    pin_layers  {M3 M5}
+    supply_pins M6
+    sides       {* bottom}
+    macro       fakeram_256x64
+    orients     {R0 MY}
+    halo        2.0
+  }
+  rbu_top {
+    utilization {}
+    max_layer   M7
+    pin_layers  {M4 M5 M6 M7}
+    supply_pins M9
+    sides       {ray_in* left ray_out* right l1_* top reg_* bottom scan_* bottom test_mode bottom clk* bottom rst* bottom}
+    macro       rbu_slice
+    orients     {R0 MX}
+    halo        0.0
+  }
+}
+set target [dict get $targets $level]
+
+# ---------------------------------------------------------------------------
+# Utilization
+# ---------------------------------------------------------------------------
+set used 0.0
+set cells 0
+set flops 0
+set scan_flops 0
+set slvt 0
+foreach inst [$block getInsts] {
+  set master [$inst getMaster]
+  set name [$master getName]
+  if {[string match FILLER* $name] || [string match DECAP* $name]} {
+    continue
+  }
+  set used [expr {$used + [um [$master getWidth]] * [um [$master getHeight]]}]
+  if {[$master isBlock] || [string match TAPCELL* $name]} {
+    continue
+  }
+  incr cells
+  if {[string match *_75t_SL $name]} { incr slvt }
+  if {[string match DFF* $name]} { incr flops }
+  if {[string match SDF* $name]} { incr flops; incr scan_flops }
+}
+set utilization [expr {100.0 * $used / ([um [$core dx]] * [um [$core dy]])}]
+if {[llength [dict get $target utilization]]} {
+  lassign [dict get $target utilization] low high
+  judge [expr {$utilization >= $low && $utilization <= $high}] \
+    [format "utilization %.1f%% within %.0f to %.0f%%" $utilization $low $high]
+} else {
+  puts [format "note utilization %.1f%%, no target at this level" $utilization]
+}
+
+# ---------------------------------------------------------------------------
+# Macros: orientation, halo
+# ---------------------------------------------------------------------------
+set macros {}
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getName] eq [dict get $target macro]} {
+    lappend macros $inst
+    judge [expr {[$inst getOrient] in [dict get $target orients]}] \
+      "[$inst getName] orientation [$inst getOrient]"
+  }
+}
+judge [expr {[llength $macros] > 0}] "[llength $macros] [dict get $target macro] placed"
+
+set halo [expr {round([dict get $target halo] * $dbu)}]
+set intruders 0
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] isBlock] || ![$inst isPlaced]} {
+    continue
+  }
+  set box [$inst getBBox]
+  foreach macro $macros {
+    set keep [$macro getBBox]
+    if {[$box xMax] > [$keep xMin] - $halo && [$box xMin] < [$keep xMax] + $halo
+        && [$box yMax] > [$keep yMin] - $halo && [$box yMin] < [$keep yMax] + $halo} {
+      incr intruders
+    }
+  }
+}
+judge [expr {$intruders == 0}] "$intruders cells inside a macro halo of [dict get $target halo] um"
+
+# SRAM pairs: each mirrored macro faces an upright one across a channel of
+# at least 14 um, and no row fits between an SRAM and the core's top edge
+if {$level eq "rbu_slice"} {
+  set sorted [lsort -command {apply {{a b} {expr {[[$a getBBox] xMin] - [[$b getBBox] xMin]}}}} $macros]
+  foreach {left right} $sorted {
+    set channel [um [expr {[[$right getBBox] xMin] - [[$left getBBox] xMax]}]]
+    judge [expr {[$left getOrient] eq "MY" && [$right getOrient] eq "R0" && $channel >= 14.0}] \
+      [format "[$left getName] faces [$right getName] across %.1f um" $channel]
+  }
+  foreach macro $macros {
+    set gap [um [expr {[$core yMax] - [[$macro getBBox] yMax]}]]
+    judge [expr {$gap >= 0.0 && $gap < 0.27}] [format "[$macro getName] %.3f um below the top edge, under one row" $gap]
+  }
+}
+
+# ---------------------------------------------------------------------------
+# Ports: sides and layers
+# ---------------------------------------------------------------------------
+set wrong_side {}
+set wrong_layer {}
+set supply_layer {}
+foreach bterm [$block getBTerms] {
+  set name [$bterm getName]
+  foreach pin [$bterm getBPins] {
+    foreach box [$pin getBoxes] {
+      set layer [[$box getTechLayer] getName]
+      if {[$bterm getSigType] in {POWER GROUND}} {
+        if {$layer ne [dict get $target supply_pins]} {
+          lappend supply_layer "$name $layer"
+        }
+        continue
+      }
+      if {$layer ni [dict get $target pin_layers]} {
+        lappend wrong_layer "$name $layer"
+      }
+      set side ""
+      if {[$box yMin] == [$die yMin]} { set side bottom }
+      if {[$box yMax] == [$die yMax]} { set side top }
+      if {[$box xMin] == [$die xMin]} { set side left }
+      if {[$box xMax] == [$die xMax]} { set side right }
+      foreach {pattern expected} [dict get $target sides] {
+        if {[string match $pattern $name]} {
+          if {$side ne $expected} {
+            lappend wrong_side "$name $side"
+          }
+          break
+        }
+      }
+    }
+  }
+}
+judge [expr {[llength $wrong_side] == 0}] "ports on their sides [lrange $wrong_side 0 4]"
+judge [expr {[llength $wrong_layer] == 0}] "signal pins on [dict get $target pin_layers] [lrange $wrong_layer 0 4]"
+judge [expr {[llength $supply_layer] == 0}] "supply pins on [dict get $target supply_pins] [lrange $supply_layer 0 4]"
+
+# ---------------------------------------------------------------------------
+# Flow settings
+# ---------------------------------------------------------------------------
+judge [expr {$::env(MAX_ROUTING_LAYER) eq [dict get $target max_layer]}] \
+  "routing up to $::env(MAX_ROUTING_LAYER), target [dict get $target max_layer]"
+judge [expr {$::env(MIN_ROUTING_LAYER) eq "M2"}] "routing from $::env(MIN_ROUTING_LAYER)"
+set slvt_pct [expr {$cells ? 100.0 * $slvt / $cells : 0.0}]
+judge [expr {$slvt_pct <= 25.0}] [format "SLVT %.1f%% of %d cells, at most 25%%" $slvt_pct $cells]
+
+# ---------------------------------------------------------------------------
+# Scan
+# ---------------------------------------------------------------------------
+# Only the reset synchronizers may stay plain flops.
+set plain [expr {$flops - $scan_flops}]
+set allowed_plain [expr {$level eq "rbu_top" ? 4 : 0}]
+judge [expr {$plain <= $allowed_plain}] "$scan_flops of $flops flops are scan flops, $plain plain"
+
+# Flops on the chain from one scan input, through buffers and inverters
+proc chain_length {net} {
+  set length 0
+  set seen {}
+  while {$net ne "NULL" && $length <= 1500 && $net ni $seen} {
+    lappend seen $net
+    set next "NULL"
+    foreach iterm [$net getITerms] {
+      if {![$iterm isInputSignal]} {
+        continue
+      }
+      set inst [$iterm getInst]
+      set master [[$inst getMaster] getName]
+      if {[[$iterm getMTerm] getName] eq "SI"} {
+        incr length
+        set next [[$inst findITerm QN] getNet]
+      } elseif {[regexp {^(BUF|INV|HB)} $master]} {
+        set next [[$inst getFirstOutput] getNet]
+      }
+    }
+    set net $next
+  }
+  return $length
+}
+
+set chains {}
+foreach bterm [$block getBTerms] {
+  if {[string match scan_in* [$bterm getName]] && [$bterm getNet] ne "NULL"} {
+    dict set chains [$bterm getName] [chain_length [$bterm getNet]]
+  }
+}
+set stitched [expr {[tcl::mathop::+ 0 {*}[dict values $chains]] > 0}]
+if {$stitched} {
+  dict for {name length} $chains {
+    judge [expr {$length > 0 && $length <= 1500}] "chain from $name holds $length flops, at most 1500"
+  }
+} else {
+  puts "note chains are not stitched yet, so their lengths are not judged"
+}
+
+puts "check_floorplan: $level, [expr {$failures ? "$failures failed" : "passed"}]"
+if {$failures} {
+  exit 1
+}
