@@ -61,6 +61,9 @@ module rbu_lanes
   logic [1:0]                     lane_granted;
   logic [1:0]                     open;
   logic [1:0]                     near_end;
+  logic [1:0]                     idle;
+  logic                           same_pick;
+  logic                           prefer_second;
 
   // Lane state
   logic [1:0]                     busy;
@@ -134,10 +137,17 @@ module rbu_lanes
     .next_mask (pick_mask[1])
   );
 
-  // Both picks on one slice go to lane 0
+  // Both picks on one slice go to lane 0, unless lane 1 is idle and lane 0
+  // is not: a packet queued behind a stalled port would miss its header
+  // latency while the other port stands free.
   always_comb begin
-    lane_grant[0] = open[0] ? pick[0] : SLICES'(0);
-    lane_grant[1] = (open[1] & ~(open[0] & (pick[1] == pick[0]))) ? pick[1] : SLICES'(0);
+    for (int l = 0; l < 2; l++) begin
+      idle[l] = ~busy[l] & ~next_valid[l];
+    end
+    same_pick     = pick[0] == pick[1];
+    prefer_second = idle[1] & ~idle[0];
+    lane_grant[0] = (open[0] & ~(same_pick & prefer_second & open[1])) ? pick[0] : SLICES'(0);
+    lane_grant[1] = (open[1] & ~(same_pick & open[0] & ~prefer_second)) ? pick[1] : SLICES'(0);
     for (int l = 0; l < 2; l++) begin
       lane_granted[l] = |lane_grant[l];
     end
