@@ -14,6 +14,7 @@ help:
 	@echo "make synth     synthesis of rbu_slice and rbu_top"
 	@echo "make place     flow through global placement"
 	@echo "make xprop     four-state reset check in Icarus"
+	@echo "make targets   project checks of the targets signoff does not measure"
 	@echo "make ci        landing checks"
 
 include $(sort $(wildcard mk/*.mk))
