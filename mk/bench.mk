@@ -11,17 +11,25 @@ bench_json     = $(shell python3 -c 'import json, sys; print(" ".join(json.load(
 BENCH_RTL     := $(call bench_json,["files"])
 BENCH_TB      := $(call bench_json,["bench"]["files"])
 
-.PHONY: bench bench-local mutants
+.PHONY: bench bench-local mutants coverage
 
 # ----------------------------------------------------------------------------
 # Sign-off runs
 # ----------------------------------------------------------------------------
 
+BENCH_CORES   ?= 4
+
 bench:
-	signoff run signoff/rbu_top.toml --only design,bench --out $(BENCH_OUT)/so
+	signoff run signoff/rbu_top.toml -j $(BENCH_CORES) --only design,bench --out $(BENCH_OUT)/so
+	signoff run signoff/rbu_slice.toml -j $(BENCH_CORES) --only design,bench --out $(BENCH_OUT)/so_slice
 
 mutants:
-	signoff run signoff/rbu_top.toml --only mutants --out $(BENCH_OUT)/mutants
+	signoff run signoff/rbu_top.toml -j $(BENCH_CORES) --only mutants --out $(BENCH_OUT)/mut_top
+	signoff run signoff/rbu_slice.toml -j $(BENCH_CORES) --only mutants --out $(BENCH_OUT)/mut_slice
+
+coverage:
+	signoff run signoff/rbu_top.toml -j $(BENCH_CORES) --only coverage --out $(BENCH_OUT)/cov
+	signoff run signoff/rbu_slice.toml -j $(BENCH_CORES) --only coverage --out $(BENCH_OUT)/cov_slice
 
 # ----------------------------------------------------------------------------
 # Local build for iteration, with the same Verilator options

@@ -15,6 +15,9 @@ module rbu_tb;
   // Run settings
   // ==========================================================================
 
+  // Rays in a slice's input queue
+  localparam int SLICE_QUEUE = 8;
+
   string  test_name       = "workload";
   int     seed            = 1;
   real    clk_period      = 0.88888;
@@ -178,6 +181,7 @@ module rbu_tb;
   longint            snapshot_raised = -1;
 
   // Register port monitor
+  int          hold_percent      = 0;
   bit          ack_last          = 0;
   logic [31:0] rdata_last        = '0;
   int          ack_after_release = 0;
@@ -200,6 +204,14 @@ module rbu_tb;
   longint header_deadlines    = 0;
   longint header_latency_most = 0;
 
+  // Port events behind the case counts
+  longint last_request_edge  = -100;
+  bit     snapshot_busy      = 0;
+  bit     reset_cut_snapshot = 0;
+  longint response_offered[SLICES];
+  int     taken_slices[$];
+  bit     taken_at_once[$];
+
   event clk_step;
 
   // ==========================================================================
@@ -211,8 +223,12 @@ module rbu_tb;
     if (!rst_n) begin
       core_low_edges  = core_low_edges + 1;
       core_high_edges = 0;
+      if (core_low_edges == 1)
+        core_reset_started();
     end
     else begin
+      if (core_low_edges > 0)
+        core_reset_ended(core_low_edges);
       core_high_edges = core_high_edges + 1;
       core_low_edges  = 0;
     end
@@ -220,18 +236,65 @@ module rbu_tb;
       fail($sformatf("watchdog: run still going after %0d cycles", watchdog_cycles));
       finish_run();
     end
+
+    // A run that has failed this often has nothing more to show
+    if (error_count >= 20)
+      finish_run();
   end
 
   always @(posedge clk_reg) begin
     if (!rst_reg_n) begin
       reg_low_edges  = reg_low_edges + 1;
       reg_high_edges = 0;
+      if (reg_low_edges == 1)
+        register_reset_started();
     end
     else begin
+      if (reg_low_edges == 8)
+        note_case("register_reset_minimum_length");
       reg_high_edges = reg_high_edges + 1;
       reg_low_edges  = 0;
+      if (reg_high_edges == 1 && reg_req)
+        note_case("register_access_first_cycle_after_register_reset");
     end
   end
+
+  // ==========================================================================
+  // Reset cases, judged at the first edge of each reset and after it
+  // ==========================================================================
+
+  function automatic void core_reset_started();
+    longint since_request;
+    if (!powered)
+      return;
+    since_request = cycle_now - last_request_edge - 1;
+    if (!rst_reg_n)
+      note_case("both_resets_together");
+    else if (sb.held.size() > 0)
+      note_case("core_reset_alone_mid_traffic");
+    if (rst_reg_n && since_request >= 0 && since_request <= 3)
+      note_case($sformatf("core_reset_%0d_cycles_after_request", since_request));
+    reset_cut_snapshot = snapshot_busy;
+  endfunction
+
+  function automatic void core_reset_ended(int edges);
+    if (edges == 32)
+      note_case("core_reset_minimum_length");
+    if (edges == 32 && reset_cut_snapshot)
+      note_case("minimum_core_reset_during_snapshot");
+    reset_cut_snapshot = 0;
+    if (powered && (ray_in0_valid || ray_in1_valid))
+      note_case("ray_offered_first_cycle_after_core_reset");
+  endfunction
+
+  function automatic void register_reset_started();
+    if (!powered)
+      return;
+    if (!rst_n)
+      note_case("both_resets_together");
+    else if (sb.held.size() > 0)
+      note_case("register_reset_alone_mid_traffic");
+  endfunction
 
   // ==========================================================================
   // Core clock: sample at the falling edge, drive for the next rising edge
@@ -323,6 +386,41 @@ module rbu_tb;
     end
   endfunction
 
+  // Three responses of one slice then another's, each offered by the L1 as
+  // soon as the one before was taken
+  function automatic void response_sequence(int slice, bit at_once);
+    int last;
+    taken_slices.push_back(slice);
+    taken_at_once.push_back(at_once);
+    if (taken_slices.size() > 4) begin
+      void'(taken_slices.pop_front());
+      void'(taken_at_once.pop_front());
+    end
+    last = taken_slices.size() - 1;
+    if (last >= 1 && taken_slices[last] == taken_slices[last - 1] && at_once)
+      note_case("two_returns_one_slice");
+    if (last == 3 && taken_slices[0] == taken_slices[1] && taken_slices[1] == taken_slices[2] &&
+        taken_slices[3] != taken_slices[0] && taken_at_once[1] && taken_at_once[2] && taken_at_once[3])
+      note_case("three_closes_one_slice_then_another");
+  endfunction
+
+  function automatic void back_pressure_cases();
+    bit valid[2];
+    valid[0] = ray_out0_valid;
+    valid[1] = ray_out1_valid;
+    if (l1_req_valid && !l1.req_ready)
+      note_case("l1_request_held");
+    if (l1.rsp_valid && !l1_rsp_ready)
+      note_case("l1_response_held_by_unit");
+    for (int port = 0; port < 2; port++) begin
+      if (valid[port] && !monitor[port].ready)
+        note_case("output_port_held");
+      if (monitor[port].word_taken && monitor[port].packet.count == 1 && monitor[port].held_after_beat0 &&
+          response_offered[slice_of(monitor[port].packet.inst)] >= monitor[port].beat0_cycle)
+        note_case("one_ray_packet_held_with_next_response");
+    end
+  endfunction
+
   function automatic void figures_step(longint cycle);
     bit valid[2];
     bit header[2];
@@ -391,11 +489,18 @@ module rbu_tb;
       // L1
       if (judge) begin
         l1.step(l1_req_valid, l1_req_addr, l1_rsp_ready, judge, cycle);
+        if (l1.req_taken)
+          last_request_edge = cycle;
+        if (l1.rsp_valid && sb.requests.exists(l1.offered_serial))
+          response_offered[sb.requests[l1.offered_serial].slice] = cycle;
         if (l1.rsp_taken) begin
           for (int port = 0; port < 2; port++)
             free[port] = !monitor[port].in_progress() && monitor[port].ready;
+          if (sb.requests.exists(l1.rsp_serial))
+            response_sequence(sb.requests[l1.rsp_serial].slice, l1.taken_at_once);
           sb.response(l1.rsp_serial, cycle, free[0], free[1]);
         end
+        back_pressure_cases();
       end
 
       // Ray inputs
@@ -474,6 +579,7 @@ module rbu_tb;
   endtask
 
   task automatic finish_run();
+    report_cases();
     $display("FIGURE header_deadlines %0d", header_deadlines);
     $display("FIGURE header_latency_max %0d", header_latency_most);
     $display("FIGURE cycles %0d", cycle_now);
@@ -582,9 +688,10 @@ module rbu_tb;
     snap_known      = 1;
     foreach (snap_model[i])
       snap_model[i] = '0;
+
+    // Counted at falling edges, clear of the counter's own rising edge
     while (reg_low_edges < edges)
-      @(posedge clk_reg);
-    @(negedge clk_reg);
+      @(negedge clk_reg);
     #0.7;
     rst_reg_n = 1'b1;
   endtask
@@ -598,8 +705,7 @@ module rbu_tb;
       end
       begin
         while (reg_low_edges < reg_edges)
-          @(posedge clk_reg);
-        @(negedge clk_reg);
+          @(negedge clk_reg);
         #0.7;
         rst_reg_n = 1'b1;
       end
@@ -674,6 +780,7 @@ module rbu_tb;
     if (write && word == REG_SNAPSHOT && wdata[0]) begin
       snap_known      = 0;
       snapshot_raised = cycle_now;
+      snapshot_busy   = 1;
     end
 
     // Acknowledge, waiting afresh after a register reset
@@ -694,6 +801,15 @@ module rbu_tb;
       end
     end
     rdata = reg_rdata;
+    if (powered && rst_n && sb.held.size() > 0)
+      note_case(write ? "register_write_during_traffic" : "register_read_during_traffic");
+
+    // The host may keep its request up after the acknowledge
+    if (host_rng.chance(hold_percent)) begin
+      repeat (host_rng.range(1, 3))
+        @(negedge clk_reg);
+      note_case("register_request_held_after_ack");
+    end
 
     #0.1;
     reg_req   = 1'b0;
@@ -792,6 +908,7 @@ module rbu_tb;
     end
     if (status[0])
       fail($sformatf("%s: BUSY still set 40 reads after SNAPSHOT", where));
+    snapshot_busy = 0;
   endtask
 
   task automatic snapshot(output logic [31:0] value[COUNTERS], input string where);
@@ -834,23 +951,38 @@ module rbu_tb;
   // Probe: one ray to a fresh instance closes by age with the expected set
   // ==========================================================================
 
-  task automatic probe(logic [ADDR_W-1:0] base, int age, string where);
+  // The contract bounds an age close from below only, so a probe tells
+  // limits apart only where the wrong one is the lower. The callers pick
+  // their limits above the reset value of AGE_LIMIT for that reason, and
+  // tell sets apart by DESC_BASE.
+  task automatic probe_send(string where, output summary_t result, output bit sent);
     logic [INST_W-1:0] inst;
     summary_t          found[$];
-    longint            open_time;
     inst = pool.fresh(rng.below(SLICES));
     send(rng.below(2), inst);
     wait_quiet(where);
-    if (find_packets(inst, found) != 1) begin
+    sent = find_packets(inst, found) == 1;
+    if (!sent) begin
       fail($sformatf("%s: probe instance %h left in %0d packets", where, inst, found.size()));
       return;
     end
-    open_time = found[0].requested - found[0].first_taken;
-    if (found[0].base != base)
-      fail($sformatf("%s: fetch used DESC_BASE %h, expected %h", where, found[0].base, base));
-    if (found[0].cause != CAUSE_AGE || open_time < age || open_time > age + sb.close_slack)
-      fail($sformatf("%s: probe closed with cause %0d after %0d cycles, AGE_LIMIT %0d",
-                     where, found[0].cause, open_time, age));
+    result = found[0];
+    if (result.cause != CAUSE_AGE)
+      fail($sformatf("%s: probe closed with cause %0d", where, result.cause));
+  endtask
+
+  task automatic probe(logic [ADDR_W-1:0] base, int age, string where);
+    summary_t result;
+    bit       sent;
+    longint   open_time;
+    probe_send(where, result, sent);
+    if (!sent)
+      return;
+    open_time = result.requested - result.first_taken;
+    if (result.base != base)
+      fail($sformatf("%s: fetch used DESC_BASE %h, expected %h", where, result.base, base));
+    if (open_time < age)
+      fail($sformatf("%s: probe fetched %0d cycles after its ray, AGE_LIMIT %0d", where, open_time, age));
   endtask
 
   // ==========================================================================
@@ -957,15 +1089,23 @@ module rbu_tb;
     longint            start;
     int                age;
     int                evicted;
+    int                closed;
+    longint            taken;
+    int                fills;
+    bit                joined;
+    bit                was_joined;
+    bit                was_full;
 
     power_up(40, 10);
     base = random_base();
     configure(400, base, "directed");
     l1.latency_min = 2;
     l1.latency_max = 2;
-    sb.close_time_check = 1;
 
-    // Three fills on consecutive cycles in one slice, then another slice
+    // Three fills on consecutive cycles in one slice, then another slice.
+    // The other slice fills late enough that its request follows all three,
+    // and the L1 holds its answers until all four are asked for, so that it
+    // then offers one in every cycle.
     for (int k = 0; k < 3; k++)
       inst[k] = pool.fresh(3);
     inst[3] = pool.fresh(5);
@@ -976,7 +1116,11 @@ module rbu_tb;
     send(1, inst[3], 15, start);
     for (int k = 0; k < 3; k++)
       send(0, inst[k], 1, start + 60 + k);
-    send(1, inst[3], 1, start + 63);
+    send(1, inst[3], 1, start + 72);
+    l1.present_percent = 0;
+    for (int waited = 0; waited < 400 && l1.unanswered() < 4; waited++)
+      step();
+    l1.present_percent = 100;
     wait_quiet("three fills");
     for (int k = 0; k < 4; k++)
       if (find_packets(inst[k], found) != 1 || found[0].cause != CAUSE_FULL)
@@ -1002,17 +1146,34 @@ module rbu_tb;
     send(1, inst[3], 1, start + 3);
     wait_quiet("three age closes");
 
-    // Age expiry with a hit in the same cycle, swept around the limit
-    for (int offset = -3; offset <= 3; offset++) begin
+    // Age expiry with a hit in the same cycle. The hit is swept one cycle
+    // at a time across the close: it joins the bin before and opens a new
+    // bin after, so the cycle at which the outcome turns is the one where
+    // hit and close met.
+    was_joined = 0;
+    for (int offset = -2; offset <= 8; offset++) begin
       inst[0] = pool.fresh(rng.below(SLICES));
       start   = cycle_now + 80;
       send(0, inst[0], 1, start);
       send(0, inst[0], 1, start + age + offset);
       wait_quiet($sformatf("hit at age expiry %0d", offset));
+      fills  = find_packets(inst[0], found);
+      joined = fills == 1 && found[0].count == 2;
+      if (!joined && !(fills == 2 && found[0].count == 1 && found[1].count == 1))
+        fail($sformatf("hit at age expiry %0d: instance left in %0d packets", offset, fills));
+      if (was_joined && !joined)
+        note_case("age_expiry_with_hit");
+      if (offset == -2 && !joined)
+        fail("hit at age expiry: the hit two cycles before the limit opened a new bin");
+      was_joined = joined;
     end
 
-    // Fill the cycle before, at and after age expiry
-    for (int offset = -5; offset <= 3; offset++) begin
+    // Fill around age expiry. A fill in the same cycle as the expiry closes
+    // as full, so the last full outcome of the sweep is the fill that met
+    // the expiry and the one before it came a cycle early.
+    was_full = 0;
+    fills    = 0;
+    for (int offset = -2; offset <= 8; offset++) begin
       inst[0] = pool.fresh(rng.below(SLICES));
       start   = cycle_now + 80;
       send(0, inst[0], DEPTH - 1, start);
@@ -1022,6 +1183,17 @@ module rbu_tb;
       foreach (found[i])
         if (found[i].count == DEPTH && found[i].cause != CAUSE_FULL)
           fail("full bin closed by another cause");
+      joined = found.size() == 1 && found[0].count == DEPTH;
+      if (!joined && !(found.size() == 2 && found[0].cause == CAUSE_AGE &&
+                       found[0].count == DEPTH - 1 && found[1].count == 1))
+        fail($sformatf("fill at age expiry %0d: instance left in %0d packets", offset, found.size()));
+      if (joined)
+        fills++;
+      if (was_full && !joined && fills >= 2) begin
+        note_case("fill_at_age_expiry");
+        note_case("fill_before_age_expiry");
+      end
+      was_full = joined;
     end
 
     // One bin filled back to back, the next ray opens another
@@ -1039,11 +1211,35 @@ module rbu_tb;
     wait_quiet("48-ray burst");
     if (find_packets(inst[0], found) != 3)
       fail($sformatf("48-ray burst left in %0d packets", found.size()));
+    else if (found[0].cause == CAUSE_FULL && found[1].cause == CAUSE_FULL && found[2].cause == CAUSE_FULL &&
+             found[2].last_taken - found[0].first_taken <= 6 * DEPTH)
+      note_case("burst_48_rays_one_instance");
+
+    // A full bin drains while another bin of the slice fills back to back,
+    // so that the reads hold back its writes until the input queue holds
+    // nothing else. A few single-ray bins opened first move the filling
+    // bin to other bin numbers.
+    for (int fillers = 0; fillers < 4; fillers++)
+      for (int offset = 0; offset <= 12; offset += 6) begin
+        names.delete();
+        for (int k = 0; k < fillers + 2; k++)
+          names.push_back(pool.fresh(1));
+        start = cycle_now + 4;
+        for (int k = 0; k < fillers; k++)
+          send(0, names[k], 1, start + k);
+        start = start + fillers + 4;
+        send(0, names[fillers], DEPTH, start);
+        send(1, names[fillers + 1], DEPTH, start + DEPTH + offset);
+        wait_quiet("fill behind a drain");
+        if (find_packets(names[fillers + 1], found) != 1 || found[0].cause != CAUSE_FULL)
+          fail("fill behind a drain: the filling bin was not sent as one full bin");
+        else
+          note_case("fill_behind_drain");
+      end
 
     // Eviction after a hit: every bin of a slice open, the oldest hit, then
     // a new instance. The age limit is raised so that only eviction closes.
     commit(2000, base, "directed");
-    sb.close_time_check = 0;
     for (int pass = 0; pass < 2; pass++) begin
       names.delete();
       for (int k = 0; k <= BINS; k++)
@@ -1061,6 +1257,8 @@ module rbu_tb;
         fail($sformatf("eviction after a hit: oldest instance %h not evicted", names[0]));
       else if (pass == 0 && (found.size() != 1 || found[0].count != 2))
         fail($sformatf("eviction after a hit: instance %h not sent once with both rays", names[0]));
+      else if (found[0].count == 2)
+        note_case("eviction_after_hit");
       evicted = 0;
       for (int k = 1; k <= BINS; k++)
         evicted += find_packets(names[k], found);
@@ -1071,7 +1269,36 @@ module rbu_tb;
       commit(2000, base, "directed");
     end
     commit(48, base, "directed");
-    sb.close_time_check = 1;
+
+    // Evictions close the oldest open bin each time: sixteen new instances
+    // behind sixteen open bins evict those bins in the order they opened
+    commit(2000, base, "directed");
+    names.delete();
+    for (int k = 0; k < 2 * BINS; k++)
+      names.push_back(pool.fresh(6));
+    start = cycle_now + 4;
+    for (int k = 0; k < BINS; k++)
+      send(0, names[k], 1, start + 3 * k);
+    for (int k = BINS; k < 2 * BINS; k++)
+      send(0, names[k], 1, start + 3 * BINS + 20);
+    step(3 * BINS + 20);
+    for (int waited = 0; waited < 3000 && driver[0].items.size() > 0; waited++)
+      step();
+    step(100);
+    commit(48, base, "directed");
+    wait_quiet("eviction order");
+    evicted = 0;
+    for (int k = 0; k < BINS; k++) begin
+      if (find_packets(names[k], found) != 1 || found[0].cause != CAUSE_EVICT) begin
+        fail($sformatf("eviction order: instance %h of bin opened %0d not evicted once", names[k], k));
+      end
+      else begin
+        if (found[0].serial < evicted)
+          fail($sformatf("eviction order: the bin opened %0d was evicted before an older one", k));
+        evicted = found[0].serial;
+      end
+    end
+    note_case("eviction_order");
 
     // One-ray packet stalled after a header beat while the next response
     // for the same slice arrives
@@ -1094,6 +1321,58 @@ module rbu_tb;
         fail("stalled one-ray packet: first instance not sent as one ray");
     end
 
+    // Every bin of every slice opens without an eviction, twice, so that
+    // each bin has been freed once in between
+    for (int round = 0; round < 2; round++) begin
+      commit(400, base, "directed");
+      names.delete();
+      for (int s = 0; s < SLICES; s++)
+        for (int k = 0; k < BINS; k++)
+          names.push_back(pool.fresh(s));
+      closed = sb.history.size();
+      start  = cycle_now + 4;
+      foreach (names[i])
+        send(i % 2, names[i], 1, start + i / 2);
+      step(SLICES * BINS / 2 + 80);
+      if (sb.history.size() != closed)
+        fail($sformatf("all bins open: %0d bins closed before their age limit", sb.history.size() - closed));
+      commit(48, base, "directed");
+      wait_quiet("all bins open");
+      foreach (names[i])
+        if (find_packets(names[i], found) != 1 || found[0].cause != CAUSE_AGE)
+          fail($sformatf("all bins open: instance %h not closed once by age", names[i]));
+    end
+
+    // A slice that waits for a free bin keeps taking rays on either port
+    // until its input queue is full. The queue holds SLICE_QUEUE rays, the
+    // waiting one among them, and the L1 holds the evicted bin's descriptor
+    // so that the wait lasts.
+    for (int port = 0; port < 2; port++) begin
+      commit(2000, base, "directed");
+      names.delete();
+      for (int k = 0; k <= BINS; k++)
+        names.push_back(pool.fresh(4));
+      start = cycle_now + 4;
+      for (int k = 0; k < BINS; k++)
+        send(port, names[k], 1, start + 2 * k);
+      step(2 * BINS + 20);
+      l1.present_percent = 0;
+      taken = driver[port].taken;
+      send(port, names[BINS], 1);
+      for (int k = 1; k < BINS; k++)
+        send(port, names[k], 1);
+      step(150);
+      taken = driver[port].taken - taken;
+      if (taken < SLICE_QUEUE)
+        fail($sformatf("a slice waiting for a free bin took %0d rays on port %0d, its input queue holds %0d",
+                       taken, port, SLICE_QUEUE));
+      else
+        note_case("input_queue_filled_while_waiting");
+      l1.present_percent = 100;
+      commit(48, base, "directed");
+      wait_quiet("input queue while waiting");
+    end
+
     sb.drained_check("directed");
     counters_check("directed");
   endtask
@@ -1107,12 +1386,15 @@ module rbu_tb;
     logic [ADDR_W-1:0] half;
     logic [31:0]       value;
     longint            requests;
+    int                age;
 
-    // Minimum lengths from the start state
+    // Minimum lengths from the start state. The age limit stays above its
+    // reset value, so that a core that fell back to it closes too early.
     power_up(32, 8);
     reset_values_check();
     base = random_base();
-    configure(70, base, "resets");
+    age  = AGE_RESET + 44;
+    configure(age, base, "resets");
     l1.latency_min = 4;
     l1.latency_max = 12;
     workload = new(pool, 4, 4 * DEPTH);
@@ -1130,35 +1412,43 @@ module rbu_tb;
     check_register(REG_DESC_BASE_HI);
     check_register(REG_COMMIT);
     counters_check("core reset alone");
-    probe(base, 70, "after core reset");
+    probe(base, age, "after core reset");
 
-    // Register reset alone in mid-traffic, with a read in its first cycle
+    // A base written in halves without COMMIT is never sent, neither by the
+    // resends nor by the resend after a core reset
+    half = random_base();
+    write_register(REG_DESC_BASE_LO, half[31:0]);
+    probe(base, age, "low half written");
+    core_reset(32);
+    wait_inputs_ready("core reset with the low half written");
+    probe(base, age, "core reset with the low half written");
+    write_register(REG_DESC_BASE_HI, half[63:32]);
+    probe(base, age, "both halves written");
+    note_case("half_written_base_unused");
+
+    // Register reset alone in mid-traffic, with a read in its first cycle.
+    // The core keeps the committed base, and the scoreboard holds every
+    // L1 request after the reset to it.
     streams(60);
     step(200);
+    requests = l1.requests;
     reg_reset(8);
     read_register(REG_ID, value, 1);
     reset_values_check();
     step(200);
     streams(0);
     wait_quiet("register reset alone");
-    probe(base, 70, "after register reset");
-
-    // A base written in halves without COMMIT is never used
-    half = random_base();
-    write_register(REG_DESC_BASE_LO, half[31:0]);
-    probe(base, 70, "low half written");
-    write_register(REG_DESC_BASE_HI, half[63:32]);
-    probe(base, 70, "both halves written");
+    probe(base, age, "after register reset");
+    note_case("l1_request_after_register_reset", int'(l1.requests - requests));
 
     // Core reset with nothing committed, after which the core waits for a set
     core_reset(32);
     inst_offer_check();
-    write_register(REG_AGE_LIMIT, 90);
-    write_register(REG_COMMIT, 32'h1);
-    wait_delivered("commit after waiting");
+    base = random_base();
+    commit(90, base, "commit after waiting");
     wait_inputs_ready("commit after waiting");
     wait_quiet("commit after waiting");
-    probe(half, 90, "set committed after waiting");
+    probe(base, 90, "set committed after waiting");
 
     // Both resets at their minimum lengths, in either order, mid-traffic
     for (int order = 0; order < 2; order++) begin
@@ -1180,25 +1470,28 @@ module rbu_tb;
       step(100);
       reset_values_check();
       base = random_base();
-      configure(70, base, "both resets");
+      configure(age, base, "both resets");
       wait_quiet("both resets");
       counters_check("both resets");
-      probe(base, 70, "after both resets");
+      probe(base, age, "after both resets");
     end
 
-    // Core reset within three cycles of an L1 request
+    // Core reset within three cycles of an L1 request. The L1 takes no
+    // further request before the reset, so that the request stays the last.
     for (int delay = 0; delay <= 3; delay++) begin
       streams(40);
       requests = l1.requests;
       for (int waited = 0; waited < 2000 && l1.requests == requests; waited++)
         step();
+      l1.ready_percent = 0;
       step(delay);
       core_reset(32);
+      l1.ready_percent = 100;
       step(200);
       streams(0);
       wait_quiet("core reset after a request");
     end
-    probe(base, 70, "after core resets near requests");
+    probe(base, age, "after core resets near requests");
 
     // Register requests made during a register reset are answered after it
     for (int access = 0; access < 2; access++)
@@ -1272,11 +1565,12 @@ module rbu_tb;
     logic [ADDR_W-1:0] next_base;
     int                age;
     int                next_age;
+    int                delay;
     logic [31:0]       old[COUNTERS];
     logic [31:0]       value[COUNTERS];
     longint            current[COUNTERS];
-    summary_t          found[$];
-    logic [INST_W-1:0] inst;
+    summary_t          result;
+    bit                sent;
     longint            open_time;
     bit                matched;
 
@@ -1286,10 +1580,10 @@ module rbu_tb;
     configure(age, base, "sweep");
     l1.latency_min = 2;
     l1.latency_max = 4;
-    sb.close_time_check = 1;
 
-    // Core reset at each cycle of a commit's transfer
-    for (int delay = 0; delay < 28; delay++) begin
+    // Core reset at each cycle of a commit. The register side resends the
+    // set back to back, and 40 cycles span more than one whole transfer.
+    for (delay = 0; delay < 40; delay++) begin
       next_base = random_base();
       next_age  = age == 20 ? 50 : 20;
       write_register(REG_AGE_LIMIT, next_age);
@@ -1305,6 +1599,7 @@ module rbu_tb;
           core_reset(32);
         end
       join
+      note_case("core_reset_across_commit");
       wait_inputs_ready("core reset across a commit");
       wait_delivered("core reset across a commit");
       base = next_base;
@@ -1312,9 +1607,9 @@ module rbu_tb;
       probe(base, age, $sformatf("core reset %0d cycles into a commit", delay));
     end
 
-    // Core reset at each cycle of a snapshot's transfer
+    // Core reset at each cycle of a snapshot
     counters_check("before snapshot sweep");
-    for (int delay = 0; delay < 30; delay++) begin
+    for (delay = 0; delay < 44; delay++) begin
       send(rng.below(2), pool.fresh(rng.below(SLICES)), 1 + delay % 3);
       wait_quiet("snapshot sweep traffic");
       foreach (old[i])
@@ -1333,6 +1628,7 @@ module rbu_tb;
           core_reset(32);
         end
       join
+      note_case("core_reset_across_snapshot");
       for (int i = 0; i < COUNTERS; i++)
         read_register(REG_RAYS_IN + 8'(4 * i), value[i], 0, 0);
       snapshot_consistent(value, old, current, $sformatf("core reset %0d cycles into a snapshot", delay));
@@ -1343,9 +1639,13 @@ module rbu_tb;
       counters_check("after snapshot sweep step");
     end
 
-    // Register reset at each cycle of a commit's transfer, after which the
-    // core keeps the old set or takes the new one whole
-    for (int delay = 0; delay < 24; delay++) begin
+    // Register reset at each clk_reg cycle of a commit, each cycle twice so
+    // that the new age limit is once above and once below the old. The
+    // core keeps the old set or takes the new one whole. A COMMIT write
+    // that the reset cut before its acknowledge is done after the reset and
+    // commits the reset values.
+    for (int round = 0; round < 16; round++) begin
+      delay     = round / 2;
       next_base = random_base();
       next_age  = age == 20 ? 50 : 20;
       write_register(REG_AGE_LIMIT, next_age);
@@ -1357,37 +1657,34 @@ module rbu_tb;
         begin
           while (commit_raised < 0)
             step();
-          step(delay);
+          repeat (delay)
+            @(negedge clk_reg);
           reg_reset(8);
         end
       join
+      note_case("register_reset_across_commit");
       step(40);
-      inst = pool.fresh(rng.below(SLICES));
-      send(0, inst);
-      wait_quiet("register reset across a commit");
-      if (find_packets(inst, found) != 1) begin
-        fail("register reset across a commit: probe not sent");
-      end
-      else begin
-        open_time = found[0].requested - found[0].first_taken;
+      probe_send("register reset across a commit", result, sent);
+      if (sent) begin
+        open_time = result.requested - result.first_taken;
         matched   = 0;
-        if (found[0].base == base && open_time >= age && open_time <= age + sb.close_slack)
+        if (result.base == base && open_time >= age)
           matched = 1;
-        if (found[0].base == next_base && open_time >= next_age && open_time <= next_age + sb.close_slack)
+        if (result.base == next_base && open_time >= next_age)
           matched = 1;
-        if (found[0].base == 0 && open_time >= AGE_RESET && open_time <= AGE_RESET + sb.close_slack)
+        if (reg_committed && result.base == committed_set.base && open_time >= committed_set.age)
           matched = 1;
         if (!matched)
-          fail($sformatf("register reset %0d cycles into a commit: DESC_BASE %h with age %0d is no whole set",
-                         delay, found[0].base, open_time));
+          fail($sformatf("register reset %0d clk_reg cycles into a commit: DESC_BASE %h fetched %0d cycles after its ray is no whole set",
+                         delay, result.base, open_time));
       end
       base = random_base();
       age  = next_age;
       commit(age, base, "register reset across a commit");
     end
 
-    // Register reset at each cycle of a snapshot's transfer
-    for (int delay = 0; delay < 12; delay++) begin
+    // Register reset at each clk_reg cycle of a snapshot
+    for (delay = 0; delay < 8; delay++) begin
       send(rng.below(2), pool.fresh(rng.below(SLICES)), 2);
       wait_quiet("register reset snapshot traffic");
       sb.counts(current);
@@ -1400,16 +1697,18 @@ module rbu_tb;
         begin
           while (snapshot_raised < 0)
             step();
-          step(delay);
+          repeat (delay)
+            @(negedge clk_reg);
           reg_reset(8);
         end
       join
+      note_case("register_reset_across_snapshot");
       busy_clear("register reset during a snapshot");
       foreach (old[i])
         old[i] = '0;
       for (int i = 0; i < COUNTERS; i++)
         read_register(REG_RAYS_IN + 8'(4 * i), value[i], 0, 0);
-      snapshot_consistent(value, old, current, $sformatf("register reset %0d cycles into a snapshot", delay));
+      snapshot_consistent(value, old, current, $sformatf("register reset %0d clk_reg cycles into a snapshot", delay));
       counters_check("after register reset snapshot step");
       base = random_base();
       commit(age, base, "register reset snapshot step");
@@ -1466,6 +1765,7 @@ module rbu_tb;
     l1.present_percent  = 80;
     monitor[0].ready_percent = 70;
     monitor[1].ready_percent = 70;
+    hold_percent             = 30;
     workload = new(pool, 6, 4 * DEPTH);
     streams(70);
     addresses = '{8'h00, 8'h04, 8'h08, 8'h0C, 8'h10, 8'h14, 8'h18, 8'h1C,
@@ -1548,6 +1848,37 @@ module rbu_tb;
   endtask
 
   // ==========================================================================
+  // Cases that each run must show
+  // ==========================================================================
+
+  function automatic void want_cases(string name);
+    string names[$];
+    case (name)
+      "directed": names = '{"three_closes_one_slice_then_another", "two_returns_one_slice",
+                            "eviction_after_hit", "age_expiry_with_hit", "fill_before_age_expiry",
+                            "fill_at_age_expiry", "bin_filled_back_to_back", "burst_48_rays_one_instance",
+                            "one_ray_packet_held_with_next_response", "output_port_held",
+                            "input_queue_filled_while_waiting", "fill_behind_drain", "eviction_order"};
+      "resets":   names = '{"random_start", "both_resets_together", "core_reset_minimum_length",
+                            "register_reset_minimum_length", "core_reset_alone_mid_traffic",
+                            "register_reset_alone_mid_traffic", "ray_offered_first_cycle_after_core_reset",
+                            "register_access_first_cycle_after_register_reset",
+                            "core_reset_0_cycles_after_request", "core_reset_1_cycles_after_request",
+                            "core_reset_2_cycles_after_request", "core_reset_3_cycles_after_request",
+                            "half_written_base_unused", "l1_request_after_register_reset"};
+      "sweep":    names = '{"random_start", "core_reset_across_commit", "core_reset_across_snapshot",
+                            "register_reset_across_commit", "register_reset_across_snapshot",
+                            "minimum_core_reset_during_snapshot"};
+      "traffic":  names = '{"register_read_during_traffic", "register_write_during_traffic",
+                            "l1_request_held", "output_port_held", "l1_response_held_by_unit",
+                            "register_request_held_after_ack"};
+      default: ;
+    endcase
+    foreach (names[i])
+      want_case(names[i]);
+  endfunction
+
+  // ==========================================================================
   // Main sequence
   // ==========================================================================
 
@@ -1581,8 +1912,16 @@ module rbu_tb;
       "quarter":  watchdog_cycles = 16000;
       "crowded":  watchdog_cycles = 16000;
       "idle":     watchdog_cycles = 5000;
-      default:    watchdog_cycles = 60000;
+      "directed": watchdog_cycles = 30000;
+      "resets":   watchdog_cycles = 30000;
+      "sweep":    watchdog_cycles = 70000;
+      "traffic":  watchdog_cycles = 15000;
+      "tracker":  watchdog_cycles = 10000;
+      default:    watchdog_cycles = 1000;
     endcase
+    want_cases(test_name);
+    if ($test$plusargs("verilator+rand+reset+2"))
+      note_case("random_start");
     bench_ready = 1;
 
     case (test_name)

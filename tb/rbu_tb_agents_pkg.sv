@@ -193,6 +193,11 @@ package rbu_tb_agents_pkg;
     bit          rsp_taken  = 0;
     int unsigned rsp_serial = 0;
 
+    // Response offered, and whether it followed the last one at once
+    int unsigned offered_serial = 0;
+    bit          offered_at_once = 0;
+    bit          taken_at_once   = 0;
+
     // Statistics
     longint requests     = 0;
     int     most_pending = 0;
@@ -221,6 +226,7 @@ package rbu_tb_agents_pkg;
     function void step(bit req_valid, logic [ADDR_W-1:0] req_addr, bit rsp_ready,
                        bit judge, longint cycle);
       logic [DESC_W-1:0] value;
+      bit                follows;
 
       // The unit takes no response while none is outstanding
       if (judge && rsp_ready && pending_serial.size() == 0)
@@ -235,17 +241,21 @@ package rbu_tb_agents_pkg;
       end
 
       // Response in request order once its latency has passed
+      follows = rsp_taken;
       if (rsp_taken)
         rsp_valid = 0;
       if (!rsp_valid && pending_serial.size() > 0 && pending_due[0] <= cycle &&
           rng.chance(present_percent)) begin
-        value     = descriptor(pending_addr[0], pending_serial[0]);
-        rsp_data  = {rng.next(), value};
-        rsp_valid = 1;
+        value           = descriptor(pending_addr[0], pending_serial[0]);
+        rsp_data        = {rng.next(), value};
+        rsp_valid       = 1;
+        offered_serial  = pending_serial[0];
+        offered_at_once = follows;
       end
       rsp_taken = rsp_valid && rsp_ready;
       if (rsp_taken) begin
-        rsp_serial = pending_serial.pop_front();
+        taken_at_once = offered_at_once;
+        rsp_serial    = pending_serial.pop_front();
         void'(pending_addr.pop_front());
         void'(pending_due.pop_front());
       end
@@ -305,6 +315,11 @@ package rbu_tb_agents_pkg;
     // This cycle
     bit          presented        = 0;
     int unsigned presented_serial = 0;
+    bit          word_taken       = 0;
+
+    // Header beat 1 held back by the port
+    longint      beat0_cycle      = -1;
+    bit          held_after_beat0 = 0;
 
     // Back-pressure after a chosen beat of one instance
     int                ready_percent = 100;
@@ -343,11 +358,14 @@ package rbu_tb_agents_pkg;
                           bit judge, longint cycle);
       int unsigned serial;
 
+      word_taken = 0;
       if (!judge) begin
         reset();
         presented = 0;
         return;
       end
+      if (state == 1 && !ready)
+        held_after_beat0 = 1;
 
       // The unit holds a beat until it is taken
       if (holding) begin
@@ -396,8 +414,10 @@ package rbu_tb_agents_pkg;
             return;
           end
           void'(sb.header_start(port, data, packet));
-          state = 1;
-          beat  = 0;
+          state            = 1;
+          beat             = 0;
+          beat0_cycle      = cycle;
+          held_after_beat0 = 0;
         end
         1: begin
           if (!header || last) begin
@@ -406,9 +426,10 @@ package rbu_tb_agents_pkg;
             return;
           end
           sb.header_word(port, data, packet);
-          remaining = packet.count;
-          state     = 2;
-          beat      = 1;
+          remaining  = packet.count;
+          state      = 2;
+          beat       = 1;
+          word_taken = 1;
         end
         default: begin
           if (header)

@@ -20,6 +20,35 @@ package rbu_tb_pkg;
   endfunction
 
   // ==========================================================================
+  // Cases exercised, counted from what the ports showed
+  // ==========================================================================
+
+  int case_count[string];
+  bit case_wanted[string];
+
+  function automatic void note_case(string name, int amount = 1);
+    if (case_count.exists(name))
+      case_count[name] += amount;
+    else
+      case_count[name] = amount;
+  endfunction
+
+  // A run fails when a case that it is meant to exercise never occurred
+  function automatic void want_case(string name);
+    case_wanted[name] = 1;
+    if (!case_count.exists(name))
+      case_count[name] = 0;
+  endfunction
+
+  function automatic void report_cases();
+    foreach (case_count[name]) begin
+      $display("CASE %s %0d", name, case_count[name]);
+      if (case_wanted.exists(name) && case_count[name] == 0)
+        fail($sformatf("case %s never exercised", name));
+    end
+  endfunction
+
+  // ==========================================================================
   // Register map
   // ==========================================================================
 
@@ -164,7 +193,6 @@ package rbu_tb_pkg;
     longint            header_seen = -1;
     bit                started     = 0;
     int                age_low     = 0;
-    int                age_high    = 0;
   endclass
 
   class Packet;
@@ -174,6 +202,7 @@ package rbu_tb_pkg;
     logic [1:0]        cause       = '0;
     int                port        = 0;
     longint            first_taken = -1;
+    longint            last_taken  = -1;
     ray_info_t         rays[$];
   endclass
 
@@ -186,6 +215,7 @@ package rbu_tb_pkg;
     logic [ADDR_W-1:0] base;
     longint            requested;
     longint            first_taken;
+    longint            last_taken;
   } summary_t;
 
   // Header deadline of one taken response
@@ -234,8 +264,6 @@ package rbu_tb_pkg;
     control_set_t retired[$];
     longint       retired_at       = -1000;
     longint       set_change       = 0;
-    bit           close_time_check = 0;
-    int           close_slack      = 24;
 
     // ------------------------------------------------------------------------
     // Core reset discards all that the unit held
@@ -291,15 +319,14 @@ package rbu_tb_pkg;
       set_change = cycle_now;
     endfunction
 
-    function void age_bounds(output int low, output int high);
-      low  = 32'h7FFF;
-      high = 0;
-      foreach (sets[i]) begin
+    // Lowest age limit among the sets that the core may hold
+    function int age_floor();
+      int low;
+      low = 32'h7FFF;
+      foreach (sets[i])
         if (sets[i].age < low)
           low = sets[i].age;
-        if (sets[i].age > high)
-          high = sets[i].age;
-      end
+      return low;
     endfunction
 
     // ------------------------------------------------------------------------
@@ -370,7 +397,7 @@ package rbu_tb_pkg;
       entry.inst      = inst;
       entry.slice     = slice_of(inst);
       entry.requested = cycle;
-      age_bounds(entry.age_low, entry.age_high);
+      entry.age_low = age_floor();
       requests[serial] = entry;
       slice_order[entry.slice].push_back(serial);
       unstarted++;
@@ -509,6 +536,8 @@ package rbu_tb_pkg;
       packet.rays.push_back(info);
       if (packet.first_taken < 0 || longint'(info.taken) < packet.first_taken)
         packet.first_taken = info.taken;
+      if (longint'(info.taken) > packet.last_taken)
+        packet.last_taken = info.taken;
       rays_out++;
     endfunction
 
@@ -537,16 +566,21 @@ package rbu_tb_pkg;
         return;
       entry = requests[packet.serial];
 
-      // Age close no earlier than AGE_LIMIT after the first ray was taken
+      // Age close no earlier than AGE_LIMIT after the first ray was taken.
+      // The contract bounds the close from below only. A late fetch is
+      // legal, because the first ray can wait in the input queue behind a
+      // slice that waits for a free bin, closes leave one at a time, and a
+      // full tracker or a low l1_req_ready holds the request. That every bin
+      // closes at all is checked by the drain at the end of each step.
       open_time = entry.requested - packet.first_taken;
-      if (packet.cause == CAUSE_AGE && packet.first_taken > set_change + 64) begin
+      if (packet.cause == CAUSE_AGE && packet.first_taken > set_change + 64)
         if (open_time < entry.age_low)
           fail($sformatf("instance %h closed by age early, fetched %0d cycles after its first ray, AGE_LIMIT %0d",
                          packet.inst, open_time, entry.age_low));
-        if (close_time_check && open_time > entry.age_high + close_slack)
-          fail($sformatf("instance %h closed by age late, fetched %0d cycles after its first ray, AGE_LIMIT %0d",
-                         packet.inst, open_time, entry.age_high));
-      end
+
+      // Full bin whose rays came on one port in consecutive cycles
+      if (packet.cause == CAUSE_FULL && back_to_back(packet))
+        note_case("bin_filled_back_to_back");
 
       summary.serial      = packet.serial;
       summary.inst        = packet.inst;
@@ -556,12 +590,21 @@ package rbu_tb_pkg;
       summary.base        = entry.base;
       summary.requested   = entry.requested;
       summary.first_taken = packet.first_taken;
+      summary.last_taken  = packet.last_taken;
       history.push_back(summary);
       if (history.size() > 4096)
         void'(history.pop_front());
 
       finished[packet.serial] = packet;
       order_check(entry.slice);
+    endfunction
+
+    function bit back_to_back(Packet packet);
+      foreach (packet.rays[i])
+        if (packet.rays[i].port != packet.rays[0].port ||
+            longint'(packet.rays[i].taken) != longint'(packet.rays[0].taken) + i)
+          return 0;
+      return 1;
     endfunction
 
     // Packets of a slice in request order hold each port's rays in input order
