@@ -9,17 +9,21 @@ The architecture plan of Erica-RBU was reviewed against the requirements
 before design work started. Each fault was shown with a concrete failing
 case, worked through the plan step by step, and the plan was then fixed. A
 second review of the fixed plan found four further faults (rows 11 to 14).
-No requirement was eased. The fixes are part of Erica-RBU Specification and
-of Erica-RBU Ports, Registers and Timing, and every row names the test or
-run that covers it. Later changes to the architecture are reviewed in the
-same way and added here.
+Row 15 is a fault that the testbench found in the RTL, kept here because
+its fix changed how the output lanes are chosen. No requirement was eased.
+The fixes are part of Erica-RBU Specification and of Erica-RBU Ports,
+Registers and Timing, and every row names the test or run that covers it.
+Later changes to the architecture are reviewed in the same way and added
+here.
 
 2 Findings
 ==========
 
 The table below gives each finding with its failing case, its severity, the
 fix or the reason for none, and the test or run that covers it. Runs of the
-testbench (``tb/rbu_tb.sv``) are named by what they do.
+testbench (``tb/rbu_tb.sv``) are named by their ``+test`` argument, and the
+cases that a run must show are named as the bench prints them. An
+assertion is named as it stands in the RTL.
 
 .. list-table::
    :header-rows: 1
@@ -39,10 +43,11 @@ testbench (``tb/rbu_tb.sv``) are named by what they do.
      - The slice's reset copy enables its root clock gate. Each reset has a
        minimum length derived from the stages that it must clear
        (Erica-RBU Specification, section 3.1).
-     - Gate-level runs of every bench run from all ones and from random
-       starts. The project's four-state simulation shows no unknown control
-       output after a minimum-length reset. The bench's reset runs send a
-       ray in the first cycle after reset.
+     - ``test=resets`` from a random start, with cases
+       ``core_reset_minimum_length`` and
+       ``ray_offered_first_cycle_after_core_reset``. The four-state check
+       (``make xprop``) at both levels. The sign-off gate-level runs from
+       all ones and from random starts, not yet run.
    * - 2
      - ``l1_rsp_ready`` admits more descriptors than the path holds. Three
        bins of one slice close on consecutive cycles, the L1 answers back to
@@ -53,34 +58,37 @@ testbench (``tb/rbu_tb.sv``) are named by what they do.
        from the L1 port register to its output register.
        ``l1_rsp_ready`` comes from a flip-flop and is high only with a
        non-empty tracker and a credit for the slice at its head.
-     - The bench's directed run for three closes in one slice, with the L1
-       answering every cycle and then a response for another slice. Every
-       descriptor drains exactly once with its own bin, and an assertion
-       checks that no register of the response path is written while full.
+     - ``test=directed``, case ``three_closes_one_slice_then_another``, seen
+       also in ``test=workload`` and ``test=traffic``. The scoreboard checks
+       that every descriptor is sent once with its own bin. Assertions
+       ``a_desc_place_free`` in the fetch unit and ``descriptor_free`` in
+       the slice.
    * - 3
      - A slice's second descriptor misses the 9-cycle header limit while a
        lane is idle. The packet is granted a lane when its descriptor is
        routed, then waits about 18 cycles behind the slice's current packet.
      - serious
      - The response is taken only when the slice can start the packet. A
-       lane is granted only to a slice that can send header beat 0 in the
-       next cycle, and the next grant on a lane is made before the current
-       packet's last ray.
-     - A bench assertion on every header checks at most 9 cycles from the
-       L1 transfer while a port is free. The bench's directed run for two
-       consecutive returns to one slice. The ``test=workload`` run reports
-       idle lane cycles.
+       lane is granted only to a slice that can send header beat 0, and the
+       next grant on a lane is made before the current packet's last ray.
+     - The bench times every header whose response met a free port, in
+       every run, unless the slice's previous packet is held by its port. ``make bench`` timed 1,216 headers at 7 edges or fewer,
+       and the project's bench script fails above 9. ``test=directed``, case
+       ``two_returns_one_slice``. ``test=workload`` reports the idle lane
+       cycles.
    * - 4
      - A drain read overtakes a queued write to the same bin. A bin closes by
-       fill, eviction or age while its last rays wait in the write queue, and
+       fill, eviction or age while its last rays wait for their write, and
        the read-ahead reads those slots first and sends stale rays.
      - serious
-     - Each bin counts its rays in the write queue, and a bin is never read
-       while its count is above zero.
-     - The bench's directed runs for an eviction after a hit, an age expiry
-       with a hit in the same cycle, one bin filled back to back and a
-       48-ray burst to one instance. A payload scoreboard checks every ray,
-       and an assertion checks that no read address matches a queued write.
+     - Each bin counts its rays that are tagged but not yet written, and a
+       bin is never read while its count is above zero. The rays wait in
+       the input queue, which has no separate write queue.
+     - ``test=directed``, cases ``eviction_after_hit``,
+       ``age_expiry_with_hit``, ``bin_filled_back_to_back``,
+       ``burst_48_rays_one_instance`` and ``fill_behind_drain``. The
+       scoreboard checks every ray's payload. Assertion
+       ``no_read_of_queued_bin`` in the slice.
    * - 5
      - A reset of one domain alone leaves the core and the register block
        disagreeing. After ``rst_n`` alone the core's ``DESC_BASE`` and age
@@ -90,10 +98,12 @@ testbench (``tb/rbu_tb.sv``) are named by what they do.
      - The register side resends the committed set each time a transfer
        completes. After its own reset the core holds ``ray_inN_ready`` and
        ``l1_rsp_ready`` low until a complete set has arrived.
-     - The bench's reset runs assert each reset alone in mid-traffic with
-       values other than the reset values, check the L1 addresses and close
-       times afterwards, and make an access in the first cycle after each
-       reset.
+     - ``test=resets``, cases ``core_reset_alone_mid_traffic``,
+       ``register_reset_alone_mid_traffic``,
+       ``ray_offered_first_cycle_after_core_reset`` and
+       ``register_access_first_cycle_after_register_reset``, with values
+       other than the reset values. The scoreboard checks every L1 address
+       and every close by age.
    * - 6
      - An L1 response from before a core reset is misrouted or blocks the
        channel. A request is made, ``rst_n`` clears the tracker, and the
@@ -101,10 +111,10 @@ testbench (``tb/rbu_tb.sv``) are named by what they do.
      - serious
      - The L1 is reset with ``rst_n`` and discards every outstanding
        request. No response is taken while the tracker is empty.
-     - The bench's directed core-reset run, whose L1 model drops outstanding
-       requests at ``rst_n`` and asserts the reset within three cycles of a
-       request. An assertion checks that no response is taken with an empty
-       tracker.
+     - ``test=resets``, cases ``core_reset_0_cycles_after_request`` to
+       ``core_reset_3_cycles_after_request``, whose L1 model drops
+       outstanding requests at ``rst_n``. Assertions ``a_take_tracked`` and
+       ``a_ready_tracked`` in the fetch unit.
    * - 7
      - The precomputed oldest bin can be one cycle old. A bin fills and
        closes, and in the next cycle the old register evicts it or closes it
@@ -114,10 +124,11 @@ testbench (``tb/rbu_tb.sv``) are named by what they do.
      - An eviction or age close acts on the precomputed bin only if it is
        still OPEN and is not closing in the same cycle. A waiting ray evicts
        at most one bin.
-     - The bench's directed runs for a fill in the cycle before age expiry
-       and a fill and expiry in the same cycle. Assertions check that each
-       allocation gives exactly one close and that each header's instance
-       matches its bin.
+     - ``test=directed``, cases ``fill_before_age_expiry`` and
+       ``fill_at_age_expiry``. Assertions ``close_once`` and ``one_close``
+       in the tag stage. The scoreboard checks each header's instance
+       against its bin and one fetch for each packet. The model's self-test
+       fails when the check is taken out.
    * - 8
      - A slice that waits for a free bin stops all eight slices. With as
        many live instances as bins, an eviction holds the slice for an L1
@@ -126,8 +137,9 @@ testbench (``tb/rbu_tb.sv``) are named by what they do.
      - None to the close rules, which are the requirements'. The throughput
        figure is rated at ``BINS`` / 2 live instances per slice, and the
        loss beyond that is stated as a known limit.
-     - The bench's over-subscribed run, with more live instances than bins,
-       reports the input stall cycles and ``rays_per_cycle``.
+     - ``test=crowded``, with 24 live instances per slice at 16 bins. At
+       seed 4 it gives 0.409 rays a cycle, with an input port refused in
+       3,200 of 4,000 port cycles.
    * - 9
      - The IR budget was set against the wrong load. Four SRAMs at 4 mW in
        every cycle draw 16 mW over 2,809 um\ :sup:`2` of macros in each slice,
@@ -137,9 +149,12 @@ testbench (``tb/rbu_tb.sv``) are named by what they do.
      - Each SRAM is taken at 4 mW times its enable fraction from the bench.
        The drop at the workload's power is held to 0.5% in a slice and 1.4%
        at the top, which covers the 1.25 factor down to 1.6 rays a cycle.
+       The RTL gives 1.546, where the factor is 1.62, so the summed check
+       at the exact factor binds.
      - The sign-off IR check at both levels with the SRAM power from the
-       bench's enable count. The project's IR script reports the summed drop
-       at the exact factor, with its map over the SRAM rows.
+       enable fraction of ``test=workload`` (0.385, busiest slice 0.405),
+       not yet run. The project's IR script (``make targets-ir``) reports
+       the summed drop at the exact factor and fails above 3%.
    * - 10
      - The throughput derivation left out losses. Lane handover gaps,
        bins closed by age before they are full, the L1 stream held for a busy
@@ -149,8 +164,8 @@ testbench (``tb/rbu_tb.sv``) are named by what they do.
      - The losses are listed in the throughput budget, the next grant on a
        lane is made before the current packet ends, and the reference model
        gives the expected figure.
-     - The ``test=workload`` run reports ``rays_per_cycle`` and the lane
-       cycles lost to each cause. The reference model run (``make model``)
+     - ``test=workload`` reports ``rays_per_cycle`` with its lane cycles by
+       cause, 1.546 at seed 1. The reference model run (``make model``)
        gives the expected figure and its losses.
    * - 11
      - A new descriptor can overwrite header beat 1 of a stalled one-ray
@@ -161,8 +176,9 @@ testbench (``tb/rbu_tb.sv``) are named by what they do.
      - serious
      - The descriptor credit returns when header beat 1, not beat 0, enters
        the slice output register.
-     - The bench's one-ray-packet run, with one-ray packets and the output
-       ports held not ready.
+     - ``test=directed``, case ``one_ray_packet_held_with_next_response``,
+       seen also in ``test=traffic``. Assertion ``descriptor_free`` in the
+       slice.
    * - 12
      - A register-domain reset alone sends a wrong ``DESC_BASE`` into live
        traffic. The resend scheme crosses the reset values to the core. A
@@ -171,19 +187,22 @@ testbench (``tb/rbu_tb.sv``) are named by what they do.
      - serious
      - Only a committed set crosses. A register reset clears ``COMMITTED``,
        so the register block stops sending and the core keeps its last set.
-     - The bench's register-reset run.
+     - ``test=resets``, cases ``register_reset_alone_mid_traffic``,
+       ``l1_request_after_register_reset`` and
+       ``half_written_base_unused``. ``test=sweep``, case
+       ``register_reset_across_commit``.
    * - 13
      - Choosing ``BINS`` by cell count alone can lower the throughput and take
        the IR shares out of their range. At ``BINS`` = 32 the depth is 8,
        which bounds the output at 2 x 8 / 10 = 1.6 rays a cycle before any
-       loss. The reference model gives 1.489, so the IR factor is 1.68 and
+       loss. The reference model gives 1.487, so the IR factor is 1.68 and
        the 0.5% and 1.4% shares no longer cover 3%.
      - serious
-     - ``BINS`` is chosen with the modelled throughput as a constraint
-       (Erica-RBU Specification, section 8), and the IR script reports the
-       summed drop at the exact factor.
-     - The reference model run, the sizing record in ``runs/`` and the
-       project's IR script.
+     - ``BINS`` is chosen with the modelled throughput and the scan chains
+       as constraints (Erica-RBU Specification, section 8). It stays at 16,
+       although the count rule alone would choose 32.
+     - The reference model run (``make model``), Slice Sizing Run: Cells
+       by BINS, and the project's IR script.
    * - 14
      - An 8-cycle core reset is shorter than the ``clk_reg`` handshake. The
        reset clears the core's snapshot data while the register side is
@@ -191,14 +210,33 @@ testbench (``tb/rbu_tb.sv``) are named by what they do.
      - serious
      - The ``rst_n`` minimum is 32 ``clk`` cycles, which covers four
        ``clk_reg`` cycles, and the snapshot data registers have no reset.
-     - The bench's snapshot-reset run.
+     - ``test=sweep`` from a random start, cases
+       ``core_reset_across_snapshot`` and
+       ``minimum_core_reset_during_snapshot``, with a reset in each cycle
+       of the transfer.
+   * - 15
+     - A lone ready packet waits behind a stalled port while the other port
+       is free. When one slice alone has a packet ready, both lane
+       arbiters pick it and it went to lane 0. With ``ray_out0_ready`` held
+       low and lane 1 idle, its header missed the 9-cycle limit. The bench
+       found it in ``test=traffic`` at seeds 25 and 30 on the RTL of commit
+       918e1a7.
+     - serious
+     - A lone pick goes to lane 1 when lane 1 is idle and lane 0 is not
+       (commit 48dd074, lane arbiter in ``rtl/top/rbu_lanes.sv``).
+     - ``test=traffic``, which holds the output ports not ready at random,
+       with the header timing of every run. Seeds 20 to 110 pass after the
+       fix.
 
 3 Open limits
 =============
 
-Two rows leave a limit in place. The throughput target of two rays a cycle
-cannot be met through two 256-bit output ports with two header beats for
-each bin of at most 16 rays (2 x 16 / 18 = 1.78), so it stays at 2.0 in the
-limits and stays open with that derivation. The loss with more live
-instances than bins (row 8) is a property of the close rules and is
-reported, not removed.
+Three rows leave a limit in place. The throughput target of two rays a
+cycle cannot be met through two 256-bit output ports with two header beats
+for each bin of at most 16 rays (2 x 16 / 18 = 1.78), so it stays at 2.0 in
+the limits and stays open with that derivation. The RTL gives 1.546 in
+``test=workload`` at seed 1, below the model's figures, and the cause is
+not yet found. The loss with more live instances than bins (row 8) is a
+property of the close rules and is reported, not removed. The IR shares of
+row 9 hold only down to 1.6 rays a cycle, so at the RTL's figure the summed
+drop at the exact factor decides.

@@ -10,50 +10,64 @@ eight copies of the hardened partition ``rbu_slice`` and 32
 ``fakeram_256x64`` SRAM macros of the ASAP7 kit. Its ports, registers and
 their timing are given in Erica-RBU Ports, Registers and Timing, and its
 design, floorplan and clocking in Erica-RBU Specification. The views below
-are delivered for each level, built from its routed database.
+are delivered for each level, and the last column says where each comes
+from.
 
-==============  ==============================  ==========================
-View            ``rbu_top``                     ``rbu_slice``
-==============  ==============================  ==========================
-GDS             flat, slices and SRAMs merged   own layout
-LEF             abstract of the die             abstract of the partition
-Liberty         timing model, slow and fast     timing model, slow and fast
-netlist         Verilog, slices as instances    Verilog
-SPEF            top nets                        slice nets
-SDC             modes ``func`` and ``shift``    modes ``func`` and ``shift``
-==============  ==============================  ==========================
+==============  ==============================  ==========================  ==================================
+View            ``rbu_top``                     ``rbu_slice``               Source
+==============  ==============================  ==========================  ==================================
+GDS             flat, slices and SRAMs merged   own layout                  routed database
+LEF             abstract of the die             abstract of the partition   slice: placed database, now
+Liberty         slow, typical and fast          slow, typical and fast      slice: placed database, now
+netlist         Verilog, slices as instances    Verilog                     routed database
+SPEF            top nets                        slice nets                  routed database
+SDC             modes ``func`` and ``shift``    modes ``func`` and          ``constraints/``
+                                                ``shift``
+==============  ==============================  ==========================  ==================================
 
-The Liberty views are written from an SDC without the clock port's driving
-cell, one corner per session, because the timing model would otherwise
-count that cell into every arc. The kit models the SRAM macro at one
-typical corner only (0.7 V, 25 C), so every timing and power figure that
-includes an SRAM is an estimate.
+No level has been routed yet. The views built so far are the slice's
+abstract (``make abstract-rbu_slice``), a LEF and one Liberty view for each
+corner, which the top's floorplan and placement read, and the four SDC
+files. The slice abstract is written from the detailed placement of Slice
+Placement Run 5, which has no clock tree, with placement parasitics and
+ideal clocks, so its arcs and pin loads are estimates. Its clock pin loads
+481 fF in the slow view, because the clock has no tree yet, and its clock
+tree path values are set to zero until the views come from a stage with a
+tree.
+
+Each Liberty view is written in a session that loads only its own corner,
+from an SDC without the clock port's driving cell, because the timing model
+would otherwise count that cell into every arc. The kit models the SRAM
+macro at one typical corner only (0.7 V, 25 C), so every timing and power
+figure that includes an SRAM is an estimate.
 
 2 Outline and pins
 ==================
 
-The die is a 2:1 rectangle of 548 x 274 um (estimate until the RTL is
-frozen, Erica-RBU Specification, section 5.4). Each interface has its pins
-on one edge, as given below.
+The die is a 2:1 rectangle of 549.216 x 274.860 um (Top Placement Run 3).
+It is derived from the slice die of 127.224 x 97.200 um, 12 um channels,
+a 76.14 um spine and 2.16 um margins (Erica-RBU Specification, section
+5.4), so it changes only if the slice outline changes. Each interface has
+its pins on one edge, as given below.
 
 =====================  =====  =============  ===================================
 Interface              Edge   Layers         Position
 =====================  =====  =============  ===================================
-ray inputs             west   M4, M6         within the 76 um spine band
-ray outputs            east   M4, M6         within the 76 um spine band
-L1                     north  M7             centred on the die
-register port, test    south  M7             centred on the die
-clocks and resets      south  M7             centred on the die
+ray inputs             west   M4, M6         within the 76.14 um spine band
+ray outputs            east   M4, M6         within the 76.14 um spine band
+L1                     north  M7             within 60 um of the centre
+register port, test    south  M7             within 30 um of the centre
+clocks and resets      south  M7             within 30 um of the centre
 =====================  =====  =============  ===================================
 
-The block routes its signals on M1 to M7 and its power on M8 and M9, so no
-wire of the chip crosses it.
+The block routes its signals on M1 to M7 and its power on M7, M8 and M9,
+so no wire of the chip crosses it.
 
 3 Clocks and resets
 ===================
 
 The block has two clocks, asynchronous to each other. Both enter on the
-south edge at the centre.
+south edge near the centre.
 
 ============  ==================  ===========  ==============================
 Clock         Functional period   Shift        Loads
@@ -67,21 +81,33 @@ The insertion delay of ``clk`` inside the block, and its skew, are limited
 as given in Erica-RBU Specification, section 4.2. The limit keeps the
 block in balance with the traversal and shader units next to it, provided
 that the chip's tree reaches the block's ``clk`` port at the same time as
-theirs.
+theirs. No clock tree has been built yet, so the insertion delay is not
+measured.
 
 Both resets, ``rst_n`` and ``rst_reg_n``, are asserted low and may change
-at any time, because each is synchronized inside the block. Their minimum
-lengths are given in Erica-RBU Ports, Registers and Timing, section 6.3.
-The L1 and the traversal units on the output ports must be reset with
-``rst_n``, so that no response or packet crosses a core reset. In mode
-``shift``, ``test_mode`` bypasses both reset synchronizers.
+at any time, because each is synchronized inside the block. Each must be
+held for the minimum length below (Erica-RBU Ports, Registers and Timing,
+section 6.3), alone or with the other in any order.
+
+==============  ======================
+Reset           Minimum length
+==============  ======================
+``rst_n``       32 ``clk`` cycles
+``rst_reg_n``   8 ``clk_reg`` cycles
+==============  ======================
+
+The ``rst_n`` minimum covers four ``clk_reg`` cycles, so the ``clk_reg``
+clock must run during a core reset. The L1 and the traversal units on the
+output ports must be reset with ``rst_n``, so that no response or packet
+crosses a core reset. In mode ``shift``, ``test_mode`` bypasses both reset
+synchronizers.
 
 4 Port timing
 =============
 
 Every output of the block comes from a flip-flop. The port budgets below
-apply in mode ``func``, and each counts from the mean clock arrival at the
-block's registers.
+apply in mode ``func``. Each is a delay outside the block, counted from
+the mean clock arrival at the block's registers of the port's clock.
 
 =====================  ==============  ===============  =====================
 Ports                  Clock           Input delay      Output delay
@@ -90,22 +116,32 @@ Ports                  Clock           Input delay      Output delay
 ``ray_out*``           ``clk``         355 ps           355 ps
 ``l1_*``               ``clk``         480 ps           480 ps
 ``reg_*``              ``clk_reg``     2.5 ns (50%)     2.5 ns (50%)
+``scan_*``             ``clk``,        half the period  half the period
+                       ``clk_reg``
 =====================  ==============  ===============  =====================
 
-Every port is taken as driven by ``BUFx4_ASAP7_75t_R`` and loaded with
-5 fF. The scan ports are timed in mode ``shift`` only.
+In mode ``shift`` every port is timed at 4 ns, 40% of the 10 ns shift
+period, for the tester. Every port is taken as driven by
+``BUFx4_ASAP7_75t_R`` and loaded with 5 fF. The resets are bounded to one
+``clk`` period from the port to their synchronizer's first stage.
+
+The top's placement misses timing by 19.4 ps at the slow corner on paths
+from ``l1_rsp_valid``, within its 480 ps budget, to the fetch unit (Top
+Placement Run 3). That figure rests on the slice abstract and ideal clocks.
 
 5 Power
 =======
 
 The block has one supply, ``VDD``, and one ground, ``VSS``. They are fed
-from bumps at 50 um pitch for each rail on M9, about 50 bumps per rail
-over the die (estimate). The block's M9 and M8 straps join the slices'
-M6 straps, so the slices need no connection of their own.
+from bumps at 50 um pitch for each rail on M9, 66 bumps per rail in six
+rows of 11 (``signoff/rbu_top.toml``). The block's M9, M8 and M7 straps
+join the slices' M6 supply pins, so the slices need no connection of their
+own.
 
 The static IR drop inside the block, from the bumps to every cell, and its
 share between the levels are given in Erica-RBU Specification, section 6.
-The drop in the chip's bumps and package comes on top of it.
+The drop in the chip's bumps and package comes on top of it. No IR run has
+been made yet.
 
 6 Scan
 ======
@@ -113,22 +149,38 @@ The drop in the chip's bumps and package comes on top of it.
 The block has 40 scan chains, numbered as given in Erica-RBU Ports,
 Registers and Timing, section 3.6. They shift at 100 MHz with ``scan_en``
 and ``test_mode`` high, both clocks running at the shift period. Each chain
-stays inside one clock domain and holds at most 1,500 flip-flops
-(Erica-RBU Specification, section 7). The reset synchronizers are not on
-any chain.
+stays inside one clock domain and holds at most 1,500 flip-flops. The
+planned chain lengths below come from the placed databases of Slice
+Placement Run 5 and Top Placement Run 3 (Erica-RBU Specification,
+section 7). The chains are not yet stitched, and ``scan_out`` is low in the
+RTL.
+
+==========  ===========  ==================  ==================
+Chains      Clock        Scan flip-flops     Longest chain
+==========  ===========  ==================  ==================
+0 to 31     ``clk``      5,390 per slice     1,348
+32 to 38    ``clk``      9,680               1,383
+39          ``clk_reg``  456                 456
+==========  ===========  ==================  ==================
+
+The four flip-flops of the two reset synchronizers are on no chain.
 
 7 Estimates
 ===========
 
-The figures below rest on estimates and are replaced by the measured ones
-at sign-off.
+The figures below rest on estimates or on layouts before the clock tree,
+and are replaced by the measured ones at sign-off.
 
-- the die and slice outlines, from the kit's mean cell area
-- cell and flip-flop counts, and the scan chain lengths
-- the number of bumps per rail
+- the slice's timing views and pin loads, from a placement without a clock
+  tree
+- every top timing figure, because it uses those views
+- the scan chain lengths, until the chains are stitched
 - the IR drop, because the SRAM power is taken as 4 mW times the
   testbench's enable fraction
-- the expected ``rays_per_cycle``, which comes from the reference model
-  until the testbench measures it
 - every timing and power figure that includes an SRAM, because the macro
   has only a typical model
+
+The throughput is measured on the RTL. The testbench's sustained workload
+gives ``rays_per_cycle`` = 1.546 (``test=workload`` at seed 1, ``make
+bench``), below the reference model's figures and below the target of 2.0,
+which stays open (Erica-RBU Specification, section 2.9).

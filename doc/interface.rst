@@ -136,15 +136,19 @@ so no response crosses a core reset.
 ``l1_rsp_ready`` comes from a flip-flop and is never high while no request
 is outstanding. The unit takes a response only when the slice that closed
 the bin can start its packet, which is when that slice holds no other
-descriptor and has at most two beats of its current packet left to load
-into its output register.
+descriptor, has at most two beats of its current packet left to load into
+its output register, and has written every ray of the bin into its bin
+store.
 The L1 can therefore be held by a busy slice, and every later response waits
 behind it.
 
 A header beat 0 reaches its output port within 9 cycles of the response's
 transfer: ``ray_outN_valid`` is high with header beat 0 by the ninth rising
 edge after the transfer, provided that an output port is free and its
-``ray_outN_ready`` has been high. Rays follow the header back to back while
+``ray_outN_ready`` has been high. A port is free when it has no packet in
+progress at the transfer and carries no other packet's beat until the
+header. The limit does not apply while the slice's previous packet is held
+by a port whose ready is low. Rays follow the header back to back while
 ``ray_outN_ready`` stays high.
 
 3.5 Register port
@@ -165,8 +169,9 @@ In functional mode ``scan_en`` and ``test_mode`` are low. In scan shift mode
 both are high and every scan flip-flop shifts from ``scan_in`` to
 ``scan_out``. Chains 0 to 31 run through the slices, four per slice (chain
 ``4 * s + k`` is chain ``k`` of slice ``s``). Chains 32 to 38 hold the top
-level's ``clk`` flip-flops and chain 39 its ``clk_reg`` flip-flops. In the
-RTL the chains are not yet stitched and ``scan_out`` is low.
+level's ``clk`` flip-flops and chain 39 its ``clk_reg`` flip-flops. The
+chains are stitched in the layout. The RTL ties ``scan_out`` low, so the
+chains exist only in the netlists after placement.
 
 4 Registers
 ===========

@@ -17,23 +17,28 @@ its floorplan and clocking.
 
 The unit is built in ASAP7 at 1.125 GHz as one top level, ``rbu_top``, that
 holds eight copies of one hardened partition, ``rbu_slice``. The levels are
-sized as follows.
+sized as follows. The planned counts are those of the architecture plan,
+and the placed counts come from Slice Placement Run 5 and Top Placement
+Run 3, both before the clock tree.
 
-==================  ======  ==================  ===========  ==================
-Level               Copies  Cells (estimate)    Cell limit   SRAM macros
-==================  ======  ==================  ===========  ==================
-``rbu_slice``       8       24,000              48,000       4 x ``fakeram_256x64``
-``rbu_top`` own     1       16,000              32,000       none
-whole design                208,000 placed                   32
-==================  ======  ==================  ===========  ==================
+==================  ======  =======  ===========  ===========  ======================
+Level               Copies  Planned  Placed       Cell limit   SRAM macros
+==================  ======  =======  ===========  ===========  ======================
+``rbu_slice``       8       24,000   19,895       48,000       4 x ``fakeram_256x64``
+``rbu_top`` own     1       16,000   38,479       32,000       none
+whole design                208,000  197,639                   32
+==================  ======  =======  ===========  ===========  ======================
 
-The top's RTL holds about 11,500 flip-flops of its own (section 7), so its
-own cell count is likely to exceed the 16,000 estimate. The
-floorplan does not depend on it, because the spine's height is set by its
-wires (section 5.3).
+The slice is 17% below its plan at ``BINS`` = 16 (section 8). The top's own
+count is more than twice its plan and above the 32,000 cells of its limits
+file. It holds 10,140 flip-flops of its own (section 7), and global
+placement inserted 6,168 buffers into it in Top Placement Run 2. The
+sign-off size check has not yet been
+run on it. The floorplan does not depend on the top's count, because the
+spine's height is set by its wires (section 5.3).
 
 The number of bins in a slice, ``BINS``, is the parameter that moves area
-most. It is planned at 16 and is set from the first synthesis (section 8).
+most. It stays at the planned 16 (section 8).
 
 2 Normal operation
 ==================
@@ -52,19 +57,21 @@ input stage                 top    spine, west end   two-entry skid register per
 column input registers      top    column taps       one 280-bit register per slice
 input queue                 slice  spine edge        8 rays with their instance IDs and,
                                                      once tagged, their SRAM address
-tag stage                   slice                    ``BINS`` entries of tag, state, count,
-                                                     open time and queued writes
+tag stage                   slice                    ``BINS`` entries of tag, state, count
+                                                     and open time
 bin store                   slice  far edge          4 x ``fakeram_256x64`` as one 256-bit
                                                      word, address {bin, slot}
 close queue                 slice                    closed bins in close order
-L1 unit                     top    spine centre      close arbiter, address adder, tracker of
-                                                     32, L1 port register, descriptor credits
+L1 unit                     top    spine centre      close arbiter, close queue of 3, address
+                                                     adder, tracker of 32, L1 port register,
+                                                     descriptor credits
 column descriptor register  top    column taps       one 448-bit descriptor for the column's
                                                      two slices
-drain buffer                slice                    rays read ahead for the next packet
+drain buffer                slice                    4 rays read ahead for the next packet
 descriptor register         slice                    the packet's 448-bit descriptor
 output register             slice  spine edge        one 256-bit beat with header and last
-lane arbiter                top    spine centre      lane grants and ``out_credit`` pulses
+lane arbiter                top    spine centre      lane grants, one waiting packet per lane,
+                                                     ``out_credit`` pulses
 lanes                       top    spine             two 258-bit lanes through the column taps
 lane merge registers        top    spine centre,     one beat per lane for each half of
                                    east end          the spine
@@ -87,9 +94,10 @@ served in round-robin order, and a head whose slice has no credit waits.
 Both input buses run east along the spine to the four column taps. A tap
 registers the chosen bus into the input register of the upper or lower
 slice, which drives ``ray_valid``, ``ray_data`` and ``ray_inst``. A ray
-keeps its entry in the slice's input queue until it has been written into the
-bin store, and the slice returns the credit with ``ray_credit`` at that
-write. No slice ready reaches an input port through logic.
+keeps its entry in the slice's input queue until it has been written into
+the bin store, and the slice returns the credit with ``ray_credit`` at that
+write. The slice has no separate write queue. No slice ready reaches an
+input port through logic.
 
 2.3 Bins and closes
 -------------------
@@ -126,10 +134,11 @@ counts as that ray's eviction. Both rules were fixed in the reference model
 (Reference Model Run: Queue Depths, Throughput, section 1).
 
 Age is measured against a free-running 16-bit time stamp in the slice, so a
-bin's open time is written once and its register is clock gated. The age
-limit is the one of the core's control set (section 2.8), which the top
-sends to every slice on ``age_limit``. A slice with an OPEN bin keeps
-``active`` high, so its clock runs while a bin can age.
+bin's open time is written once and its register is clock gated. The slice
+takes its age limit from the core's control set (section 2.8) on its
+``age_limit`` input, which the top drives from one register for all eight
+slices. A slice with an OPEN bin keeps ``active`` high, so its clock runs
+while a bin can age.
 
 A closed bin enters the close queue. The slice offers the oldest entry on
 ``close_valid``, ``close_inst`` and ``close_cause`` until ``close_ack``.
@@ -142,7 +151,7 @@ The four SRAM macros form one 256-bit word at address {bin, slot}, with
 cycle. A read is chosen when the drain buffer has room and a bin is being
 drained or is next to drain, otherwise the write of the oldest tagged ray
 in the input queue. The SRAMs are enabled only in a cycle with a read or a
-write.
+write, which an assertion in the SRAM port checks in every bench run.
 
 Each bin counts its rays that are tagged but not yet written, and a bin is
 never read while its count is above zero. A drain read can therefore never
@@ -153,30 +162,31 @@ At two rays a cycle spread over eight slices, each slice makes 0.25 writes
 and 0.25 reads a cycle on average, so its port is about half busy. A slice
 that sends packets back to back reads in every ray beat, and its writes
 wait for the header cycles. The reference model (Reference Model Run: Queue
-Depths, Throughput, section 3.1) gives the queue depths below at
-``BINS`` = 16.
+Depths, Throughput) sets the depths below at ``BINS`` = 16.
 
-- A separate write queue would need 19 entries never to stall the tag
-  stage. A full write queue costs no throughput, because its stall only
-  takes the place of a wait for a free bin while the output lanes limit
-  the unit. The tagged rays therefore wait in the input queue itself, which
-  keeps the slice within its scan budget (section 7). The model keeps the
-  two queues apart, so this choice is checked on the RTL bench.
+- A separate write queue would need 20 entries never to stall the tag
+  stage (record section 3.1). The tagged rays wait in the 8-entry input
+  queue instead, which keeps the slice within its scan budget (section 7).
+  The model runs both arrangements. At 16 bins the shared queue gives 1.663
+  rays a cycle in the steady runs, against 1.634 with separate queues
+  (record section 4.1), so it costs nothing there. At 8 bins it would cost
+  0.189 rays a cycle.
 - The drain buffer needs 2 entries at an SRAM read latency of 2 cycles and
-  3 entries at one cycle more. It holds 4.
+  3 entries at one cycle more (record section 3.1). It holds 4.
 - The model's credit loop, from a ray sent at the west end to its credit
-  back there, is 6 cycles, so its 8 credits leave 2 in hand. A ray now
-  returns its credit at its SRAM write rather than when it is tagged, which
-  lengthens the loop by the wait for the write.
+  back there, is 6 cycles, so 8 credits leave 2 in hand (record section
+  3.2). A ray returns its credit at its SRAM write, which lengthens the loop
+  by the wait for the write.
 
 2.5 Descriptor fetch
 --------------------
 
 The L1 unit at the spine centre takes one close from the slices per cycle
 in round-robin order and gives at most one ``close_ack`` every second cycle
-to a slice. It registers the request address ``DESC_BASE + inst * 64`` into
-``l1_req_addr`` and pushes the slice index into an in-order tracker of 32
-entries. The tracker routes each response to its slice.
+to a slice. A close waits in a queue of three entries until the request
+register is free, which then holds ``l1_req_addr`` = ``DESC_BASE + inst * 64``
+until the L1 takes it. Each request taken pushes the slice index into an
+in-order tracker of 32 entries, which routes each response to its slice.
 
 The L1 unit keeps one descriptor credit for each slice, which stands for
 the slice's single descriptor place on the path from the L1 port register
@@ -196,14 +206,24 @@ is part of the throughput figure (section 2.9).
 2.6 Output lanes
 ----------------
 
-Lane 0 feeds output port 0 and lane 1 feeds output port 1. The lane arbiter
-at the spine centre grants a free lane to a slice whose ``pkt_valid`` is
-high and then sends that slice one ``out_credit`` for each of the packet's
-``pkt_rays + 2`` beats. Arbitration is per packet, so a packet keeps its
-lane from header beat 0 to its last ray. The arbiter counts the credits
-left for the packet on each lane and makes the next grant before the
-current packet's last ray, so the next packet's first credit follows the
-last one without an idle cycle.
+Lane 0 feeds output port 0 and lane 1 feeds output port 1. Each lane holds
+the packet that it is sending and one granted packet behind it. The slot
+for that next packet opens when the lane is idle or when two or fewer beats
+of its current packet are left to credit. The arbiter then sends the
+current packet's last credit and the next packet's first credit on
+consecutive cycles, so a lane has no idle cycle between packets while its
+port is ready. Arbitration is per packet, so a packet keeps its lane from
+header beat 0 to its last ray.
+
+Two round-robin arbiters at the spine centre, one for each lane and
+searching from opposite ends, pick among the slices whose ``pkt_valid`` is
+high and that hold no grant. When both pick the same slice, as they do when
+only one packet is ready, the packet goes to lane 0, unless lane 1 is idle
+and lane 0 is not, in which case it goes to lane 1. This keeps a lone
+packet from waiting behind a stalled port while the other port is free,
+which would miss the header limit of section 2.7. A granted packet then
+receives one ``out_credit`` for each of its ``pkt_rays + 2`` beats, at most
+one a cycle.
 
 Each lane carries 258 bits (data, header, last). The output registers of
 the slices in the two western columns are merged by AND-OR into the lane's
@@ -219,31 +239,38 @@ The lane arbiter keeps a credit for each entry of the port FIFO and sends
 an ``out_credit`` only while it holds one. A credit comes back 6 cycles
 after it is spent (slice output register, merge register, FIFO head, pop,
 return register, count), so a FIFO of 6 beats keeps a lane at one beat a
-cycle while ``ray_outN_ready`` stays high. No combinational path runs from
-``ray_outN_ready`` along the spine.
+cycle while ``ray_outN_ready`` stays high. With 4 entries the model's
+figure falls to 1.20 rays a cycle at 16 bins (record section 3.4). No
+combinational path runs from ``ray_outN_ready`` along the spine.
 
 2.7 Header latency
 ------------------
 
 Header beat 0 must reach its output port within 9 cycles of the response
 transfer (Erica-RBU Ports, Registers and Timing, section 3.4). The response
-is taken only when the slice can start its packet, and the table below
-gives the stages, counted in rising edges of ``clk`` after the transfer,
-with an output port free.
+is taken only when the slice can start its packet. The table below gives
+the stages with an output port free, counted in rising edges of ``clk``
+from the edge of the transfer, which is edge 0.
 
 ====  ===================================================  ==================
 Edge  Stage                                                Place
 ====  ===================================================  ==================
-1     L1 port register                                     spine centre
-2     column descriptor register, ``desc_valid``           column tap
-3     slice descriptor register, ``pkt_valid`` raised      slice
+0     L1 port register                                     spine centre
+1     column descriptor register, ``desc_valid``           column tap
+2     slice descriptor register, ``pkt_valid`` raised      slice
+3     lane grant into the lane's next-packet slot          spine centre
 4     ``out_credit`` register                              spine centre
 5     header beat 0 in the slice output register           slice
 6     western or eastern lane merge register               spine centre, east
 7     port FIFO head, ``ray_outN_valid`` high              spine, east end
 ====  ===================================================  ==================
 
-The path leaves 2 cycles to spare.
+The path leaves 2 cycles to spare. The bench times every header whose
+response met a free port while the slice's previous packet was not held by
+its own port, and the nine runs of ``make bench`` (signoff run of
+``signoff/rbu_top.toml``, stages design and bench) timed 1,216 headers at 7
+edges or fewer. The project's bench script
+(``scripts/targets/bench_figures.py``) fails a run above 9.
 
 2.8 Registers and the clock crossing
 ------------------------------------
@@ -291,53 +318,70 @@ input heads wanting one slice     a slice takes one ray a cycle, so in 1 cycle
 bins closed by age                a partial bin still costs two header beats
 L1 stream held for a busy slice   later responses wait behind a slice that
                                   cannot start its packet (section 2.5)
-lane handover                     cycles without a beat when a lane passes
-                                  from one slice to the next
+descriptor in flight              a lane waits while the next packet's
+                                  descriptor crosses the spine (section 2.7)
 ================================  ============================================
 
 The expected figure comes from the reference model, recorded in Reference
-Model Run: Queue Depths, Throughput (``make model``, seed 1). At
-``BINS`` = 16 it gives the figures below for the sustained workload.
+Model Run: Queue Depths, Throughput (``make model``, seed 1). The measured
+figure comes from the bench's ``test=workload`` run at seed 1 (``make
+bench``, signoff run of ``signoff/rbu_top.toml``), and its spread from the
+same bench build run at seeds 1 to 12 (``+test=workload +seed=N``). The
+table gives both at ``BINS`` = 16. The RTL has the shared input queue and
+lanes of equal latency, which the model's shared-queue runs follow.
 
-==========================================  ==========
-Figure                                      Rays/cycle
-==========================================  ==========
-bound, 2 x 16 / 18                          1.778
-steady mean, 4 runs of 50,000 cycles        1.622
-bench window, mean of 20 seeds              1.660
-bench window, lowest of 20 seeds            1.577
-steady mean with equal lane latencies       1.653
-==========================================  ==========
+===================================================  ==========
+Figure                                               Rays/cycle
+===================================================  ==========
+bound, 2 x 16 / 18                                   1.778
+model, steady mean, separate queues                  1.634
+model, steady mean, shared queue and equal lanes     1.663
+model, bench window, separate queues, mean           1.655
+model, bench window, separate queues, lowest         1.577
+model, bench window, shared queue, lowest            1.591
+RTL bench, ``test=workload`` seed 1                  1.546
+RTL bench, ``test=workload`` seeds 1 to 12, range    1.546 to 1.639
+RTL bench, ``test=workload`` seeds 1 to 12, mean     1.595
+===================================================  ==========
 
-The bench window reads above the steady mean because it starts before
-closed bins have piled up in the slices. The lowest figure to expect is the
-lower of the two, 1.577. The model's lanes reach the port one register
-sooner from the eastern slices than from the western ones. The lanes of
-section 2.6 have equal latency, for which the model gives 1.653.
+The model's steady means come from 4 runs of 50,000 cycles, and its bench
+window figures from 20 seeds of the contract's window (record sections 4.1
+and 6). The RTL's figure is below the model's. Its mean over 12 seeds is
+0.068 below the model's steady mean for the same arrangement, and 5 of its
+12 seeds fall below the model's lowest window figure of 1.591. The cause is
+not yet found. The target of 2.0 stays open in the limits with the
+derivation above, and the lowest figure to plan with is the RTL's 1.546.
 
-The model splits the lane cycles that carry no ray as follows, per cycle of
-the steady runs at ``BINS`` = 16, leaving out the causes that cost
-nothing. The sum is 2.0 less ``rays_per_cycle``.
+The bench splits the output lane cycles of its window, and the model splits
+those of its steady runs, as given below per cycle. Each sum is 2.0 less
+``rays_per_cycle``. The bench counts a lane cycle without a beat as waiting
+when at least one closed bin's packet has not started. The model's split is
+for separate queues and unequal lanes, the only arrangement whose losses it
+records (record section 4.2). The figures are rounded, so a column may not
+add up exactly.
 
-========================================  ==========
-Lane cycles without a ray                 Per cycle
-========================================  ==========
-header beats of full bins                 0.203
-header beats of bins closed by age        0.005
-header beats of evicted bins              0.007
-lane handover                             0.025
-L1 held for a busy slice                  0.089
-descriptor in flight                      0.050
-sum                                       0.378
-========================================  ==========
+============================================  =============  ===========
+Lane cycles without a ray, per cycle          RTL, seed 1    model
+============================================  =============  ===========
+header beats                                  0.202          0.214
+lane handover                                                0.026
+L1 held for a busy slice                                     0.079
+descriptor in flight                                         0.046
+waiting for a closed bin's packet             0.252
+no closed bin                                 0.000          0.000
+port not ready                                0.000
+sum                                           0.454          0.366
+============================================  =============  ===========
 
-On the input side both heads want one slice in 0.114 cycles per cycle, and
-a ray waits for a free bin in 0.262. Neither reaches the output, because
-the lanes limit the unit. The held L1 stream is the largest loss after the
-header beats. The model finds that a tracker of 8 entries interleaves the
-slices better in the L1 order and raises the figure to 1.718, while the
-tracker depth of 32 is fixed by Erica-RBU Ports, Registers and Timing,
-section 2.
+The header beats cost the two about the same. The RTL loses 0.10 lane
+cycles per cycle more while a closed bin waits for its packet to start,
+which the bench does not split further. On the input side the model loses
+0.113 cycles per cycle to both heads wanting one slice and 0.253 to rays
+waiting for a free bin. Neither reaches the output, because the lanes limit
+the unit. The model also finds that a tracker of 8 entries interleaves the
+slices better in the L1 order and raises its figure to 1.722 at 16 bins
+(record section 3.3), while the tracker depth of 32 is fixed by Erica-RBU
+Ports, Registers and Timing, section 2.
 
 3 Special cases
 ===============
@@ -416,10 +460,13 @@ The close rules stay as specified. The throughput figure is rated at
 ``BINS`` / 2 live instances per slice. Evictions still occur there, because
 the output lanes limit the unit and closed bins take up the spare half of
 each slice. In the reference model 5.2% of the closes at ``BINS`` = 16 are
-evictions. With more live instances than bins nearly every new bin needs
-an eviction, and the model loses up to 82% of the input cycles (Reference
-Model Run: Queue Depths, Throughput, section 4.4). A bench run with more
-live instances than bins measures and reports that loss.
+evictions, and in the bench's ``test=workload`` run at seed 1, 13 of 361.
+With more live instances than bins nearly every new bin needs an eviction.
+The model loses up to 82% of the input cycles (record section 4.4). The
+bench's ``test=crowded`` run at seed 4, with 24 live instances per slice,
+gives 0.409 rays a cycle, with an input port refused in 3,200 of its 4,000
+port cycles and 789 of 1,070 closes by eviction. This loss is a known limit
+of the close rules.
 
 3.3 Back-pressure
 -----------------
@@ -436,7 +483,8 @@ these cases drops or reorders a ray.
    * - ``ray_outN_ready`` low
      - The port FIFO fills and the lane arbiter stops the ``out_credit``
        pulses of that lane. The packet keeps its lane, and the other lane
-       runs on.
+       runs on. A lone packet that becomes ready meanwhile goes to the
+       other lane if that lane is idle (section 2.6).
    * - slice output held
      - The drain buffer fills and the SRAM port serves writes. The slice
        drops ``desc_ready``, and the L1 response stream waits.
@@ -490,7 +538,8 @@ skew over every core register and SRAM pin           100 ps
 The skew limit covers both levels together. The top's own registers are
 therefore built to the mean register arrival of the slices, not to the
 shortest path from the root. The ``clk_reg`` tree serves only the register
-block at the spine centre.
+block at the spine centre. No clock tree has been built yet at either
+level, so none of these figures is measured.
 
 4.3 Clock gating
 ----------------
@@ -499,11 +548,30 @@ Each slice's root clock gate is an integrated clock gate in the top at the
 slice's column tap. It is enabled by the slice's ``active``, by any input
 pulse to the slice and by the slice's reset copy while that is asserted,
 all from flip-flops. The gate is therefore open one cycle ahead of the
-first ray, descriptor or age event.
-Its test enable is ``scan_en | test_mode``. Inside both levels, registers
-that load in few cycles (queue entries, tag entries, descriptor registers,
-FIFO entries) sit behind local clock gates, so that at least 92% of the
-flip-flops are gated. The gates stand behind the wrapper ``rbu_clock_gate``.
+first ray, descriptor or age event. Its test enable is ``scan_en |
+test_mode``. Inside both levels, registers that load in few cycles (queue
+entries, tag entries, descriptor registers, FIFO entries) sit behind local
+clock gates inferred in synthesis, 78 in a slice and 55 in the top besides
+the eight root gates. The gates stand behind the wrapper
+``rbu_clock_gate``.
+
+The requirement of at least 92% of flip-flops behind clock gates is judged
+flat over the whole unit, where every slice flip-flop sits behind its root
+gate. The project's gating script (``scripts/targets/clock_gating.py``)
+counts the flip-flops whose clock passes through a gate, on the placed
+databases of Slice Placement Run 5 and Top Placement Run 3, as given below.
+
+==========================================  ================  =======
+Count                                       Gated flip-flops  Share
+==========================================  ================  =======
+slice, its own gates only                   4,928 of 5,390    91.4%
+top, its own and root gates                 9,730 of 10,140   96.0%
+whole unit, flat, root gates included       52,850 of 53,260  99.2%
+==========================================  ================  =======
+
+A slice alone has 462 flip-flops on its bare clock pin, so the 92% is not
+met at each level, and the script reports the slice's own figure as a
+failure beside the flat pass.
 
 5 Floorplan
 ===========
@@ -511,65 +579,67 @@ flip-flops are gated. The gates stand behind the wrapper ``rbu_clock_gate``.
 5.1 Cell area
 -------------
 
-The mean cell area is estimated from the cell LEF of the kit
-(``asap7sc7p5t_28_R_1x_220121a.lef``), with the mix of cell classes given
-below. The four scan chains of a slice hold at most 6,000 flip-flops
-(section 7), which is 25% of its 24,000 cells, so scan flip-flops are taken
-as 25% of the cells. The mix is an estimate.
-
-====================  =====  ==============================================  ========  =====
-Class                 Cells  Cells taken                                     Mean um2  Share
-====================  =====  ==============================================  ========  =====
-scan flip-flops       1      ``SDFHx1``                                      0.3645    25%
-inverters, buffers    7      ``INV`` x1, x2, xp67, ``BUF`` x2 to x4,         0.0667    24%
-                             ``HB1xp67``
-two-input gates       6      ``NAND2``, ``NOR2`` (xp33 to xp67),             0.0729    22%
-                             ``AND2x2``, ``OR2x2``
-complex gates         12     ``AOI21``, ``OAI21``, ``AOI22``, ``OAI22``,     0.0838    21%
-                             ``AO21x1``, ``AO22x1``, ``A2O1A1Ixp33``,
-                             ``NAND3xp33``, ``NOR3xp33``
-XOR and adders        5      ``XOR2xp5``, ``XNOR2xp5``, ``HAxp5``,           0.1400    8%
-                             ``FAx1``, ``MAJIxp5``
-weighted mean                                                                0.152
-====================  =====  ==============================================  ========  =====
+The first outline was estimated from a mean cell area of 0.152 um\ :sup:`2`,
+taken from the kit's cell LEF for an assumed mix of cell classes, and from
+the plan's 24,000 cells. The slice now takes its outline from its own
+synthesized netlist. After the scan swap its standard cells cover
+3,265 um\ :sup:`2` (Slice Placement Run 4), for 19,562 cells at ``BINS`` =
+16 (Slice Sizing Run), a mean of 0.167 um\ :sup:`2`. The scan flip-flops
+alone are 5,390 of those cells.
 
 5.2 Slice
 ---------
 
 Utilization is counted as standard cells, with taps, tree and repair
 buffers and without fill and decap, plus SRAMs, over the core, on the
-final layout. It is 53%. The slice's area follows from the terms below.
+final layout. It is 53%. The floorplan step derives the core from the terms
+below, with a growth allowance of 10% for the taps, the clock tree and the
+repair buffers that are still to come.
 
-==============================================  ==============
-Term                                            Area (um2)
-==============================================  ==============
-24,000 cells x 0.152 um2 (estimate)             3,647
-4 x ``fakeram_256x64`` (16.72 x 42 um)          2,809
-taps, 25 um apart in 359 rows (estimate)        84
-sum                                             6,540
-core at 53% (estimate)                          12,339
-==============================================  ==============
+==================================================  ==============
+Term                                                Area (um2)
+==================================================  ==============
+standard cells after the scan swap                  3,265
+growth allowance, x 1.10                            3,592
+4 x ``fakeram_256x64`` (16.72 x 42 um)              2,809
+sum                                                 6,401
+core at 53%                                         12,077
+==================================================  ==============
 
-The slice outline is 127 x 97 um, which gives 53.1% (estimate) and meets
-the top's 2:1 shape (section 5.4). The slice is designed in orientation R0
-with its ports on its south edge, which faces the spine.
+The slice must be 30 um wider than high for the top's 2:1 shape (section
+5.4). The step solves for that shape and rounds the height up to whole rows
+of 0.54 um, which gives a core of 126.144 x 96.120 um (12,125 um\ :sup:`2`).
+A margin of one row on each side makes the die 127.224 x 97.200 um. The
+slice is designed in orientation R0 with its ports on its south edge, which
+faces the spine.
 
-The SRAMs stand upright (R0 or MY) along the north edge. Every signal pin
-of a ``fakeram_256x64`` is on its west edge on M4, 139 pins at 0.288 um
-pitch, so the macros are placed as two pairs, each with the pins of its two
-macros facing each other across a pin channel. From west to east the order
-is MY, channel, R0, MY, channel, R0. A channel carries the 278 nets of its
-pair south on M3 and M5, which at 60% of their tracks needs 10 um. With
-2 um halos the four macros and two channels take 111 um of the 127 um
-width and 44 um of the height. The rest of the slice holds the logic, with
-the input queue and output register along the south edge.
+Slice Placement Run 5 gives 3,286 um\ :sup:`2` of cells and 54 um\ :sup:`2`
+of taps, so the placed slice is at 50.7%. The 53% target applies to the
+final layout, and the project's utilization script fails the placed
+database, because the clock tree and hold buffers are still to come.
+
+The SRAMs stand upright along the north edge, 36 nm below the core's top
+edge. Every signal pin of a ``fakeram_256x64`` is on its west edge on M4,
+139 pins at 0.288 um pitch, so the macros are placed as two pairs, each
+with the pins of its two macros facing each other across a pin channel.
+From west to east the order is MY, channel, R0, MY, channel, R0, and the
+outer macros stand flush with the core's sides, because a row under 14 um
+wide beside a macro gets no tap. A channel is 19 um wide, which leaves rows
+of 15 um inside the 2 um halos for the buffers at the pins. The middle gap
+between the pairs is 21.3 um. The macros take the top 42 um of the core's
+height, and the rest of the slice holds the logic, with the input queue and
+output register along the south edge.
 
 The 1,056 signal pins of the slice (Erica-RBU Ports, Registers and Timing,
-section 7) lie on the south edge, on M5 and M3. On every fourth track the
-edge holds 661 pins on M5 and 882 on M3, so the pins use 68% of those
-places. The slice routes M1 to M6. It has M1 and M2 rails, M5 and M6
-straps, and its supply pins on M6. Its M5 straps join the M4 supply
-stripes of the SRAMs.
+section 7) lie on the south edge, on M5 and M3, in groups that follow the
+data flow from west to east: rays in, closes and control, test, the clock
+at the middle, descriptors, packets out. On every fourth track the edge
+holds 661 pins on M5 and 882 on M3, so the pins use 68% of those places.
+Every port buffer is moved to the core edge at its pin after global
+placement, so the slice's abstract carries no wire from the pin into the
+core (Slice Placement Run 5). The slice routes M1 to M6. It has M1 and M2
+rails, M5 and M6 straps at a 5.4 um pitch, and its supply pins on M6. Its
+M5 straps join the M4 supply stripes of the SRAMs.
 
 5.3 Spine
 ---------
@@ -598,14 +668,14 @@ The horizontal layers M4 (0.048 um pitch) and M6 (0.064 um pitch) give
 36.5 tracks per um of height. M2 is left to the cells. Long wires are
 planned at 65% of the M4 and M6 tracks, which leaves room for the M6
 straps, the vias of the vertical pin wires and local routing. That needs
-72.5 um. The spine is made 76 um high, where the wires take 62% of the
-tracks.
+72.5 um. The spine is made 141 rows high, 76.14 um, where the wires take
+62% of the tracks.
 
 The same band holds the ray input pins at its west end and the output pins
 at its east end, on M4 and M6. On every second track a 76 um edge has 1,386
-places for 562 input pins and 520 output pins. The top's own cells take
-about a tenth of the spine's area (estimate), so the cells do not set its
-height.
+places for 562 input pins and 520 output pins. In Top Placement Run 3 the
+top's own cells cover 6,297 um\ :sup:`2`, 15% of the spine's area, so the
+cells do not set its height.
 
 5.4 Top
 -------
@@ -614,34 +684,38 @@ The top is a 2:1 rectangle with two rows of four slices facing the spine.
 The upper row is placed R0 and the lower row MX, so both rows have their
 ports on the spine and every bus has the same x position in the upper and
 lower slice of a column. Neighbouring slices in a row are 12 um apart, and
-the slices stand 2 um from the die edge. With slice width W, slice height
-H and spine height S = 76 um, the outline is
+the slices stand 2.16 um (four rows) from the die edge. With slice die
+width W, slice die height H and spine height S = 76.14 um, the outline is
 
-- width 4 W + 3 x 12 + 2 x 2 um,
-- height 2 H + S + 2 x 2 um,
+- width 4 W + 3 x 12 + 2 x 2.16 um,
+- height 2 H + S + 2 x 2.16 um,
 
-and the 2:1 shape holds when W - H = 30 um. With the slice area of
-section 5.2 this gives the sizes below. Like the slice area, they are
-estimates.
+and the 2:1 shape holds when W - H is about 30 um. The slice of section
+5.2 gives the sizes below, which Top Placement Run 1 reported.
 
 =====================  =================  ===============
 Item                   Size (um)          Area (um2)
 =====================  =================  ===============
-slice                  127 x 97           12,319
-spine                  544 x 76           41,344
-top die                548 x 274          150,152
+slice die              127.224 x 97.200   12,366
+spine                  549.216 x 76.14    41,817
+top die                549.216 x 274.860  150,958
 =====================  =================  ===============
 
-Column c (0 to 3) holds slice c in the upper row and slice c + 4 in the
-lower row. The slices are placed as follows, with the lower-left corner
-of each slice's placed outline in um.
+The die is 1.998 times as wide as high. Column c (0 to 3) holds slice c in
+the upper row and slice c + 4 in the lower row. The slices are placed as
+follows, with the lower-left corner of each slice's placed outline in um,
+as read from the placed database of Top Placement Run 3.
 
-==========  =====  ======================  =====  ===========
-Slices      Row    x                       y      Orientation
-==========  =====  ======================  =====  ===========
-0 to 3      upper  2, 141, 280 and 419     175    R0
-4 to 7      lower  2, 141, 280 and 419     2      MX
-==========  =====  ======================  =====  ===========
+==========  =====  ====================================  ======  ===========
+Slices      Row    x                                     y       Orientation
+==========  =====  ====================================  ======  ===========
+0 to 3      upper  2.160, 141.408, 280.656 and 419.904   175.5   R0
+4 to 7      lower  2.160, 141.408, 280.656 and 419.904   2.16    MX
+==========  =====  ====================================  ======  ===========
+
+The placed slices stand 12.024 um apart, 24 nm more than the 12 um of
+the floorplan and of the channel limit. The project's channel script
+(``scripts/targets/channels.py``) fails the six channels by that amount.
 
 The pins of the top are grouped by interface on one edge each.
 
@@ -650,9 +724,9 @@ Interface              Edge   Layers             Position
 =====================  =====  =================  ===============================
 ray inputs             west   M4, M6             spine band
 ray outputs            east   M4, M6             spine band
-L1                     north  M7                 centre, over the upper slices
-register port, test    south  M7                 centre, over the lower slices
-clocks and resets      south  M7                 centre
+L1                     north  M7                 within 60 um of the centre
+register port, test    south  M7                 within 30 um of the centre
+clocks and resets      south  M7                 within 30 um of the centre
 =====================  =====  =================  ===============================
 
 The input stage is at the spine's west end and the port FIFOs at its east
@@ -660,19 +734,58 @@ end. The L1 unit, the lane arbiter, the register block, the reset
 synchronizers and the clock root are at the spine centre, between columns 1
 and 2. The L1 pins run straight down over the upper slices on M7, and the
 register, test, clock and reset pins run up over the lower slices. The
-longest one-cycle paths are the input buses from the west end to the
-column taps of column 3, about 480 um, which need repeaters.
+longest buses are the input buses from the west end to the column taps of
+column 3, about 480 um, which need repeaters. In Top Placement Run 3 the
+worst paths instead run from the ``l1_rsp_valid`` pin on the north edge to
+the fetch unit's tracker at the spine centre, 150 um across an upper slice
+(section 5.6).
 
 5.5 Power grid
 --------------
 
 The slices route M1 to M6 and the top M1 to M7, so a top wire crosses a
-slice only on M7 and only north to south. M8 and M9 carry power. The top's
-M8 straps lie over the slices' M6 straps and join them through M7 via
-stacks at a fixed pitch, which leaves the M7 tracks between them free. The
-top is fed from bumps at 50 um pitch for each rail on M9, about 50 per
-rail over the die (estimate). Each bump is modelled as source points on
-the straps under its pad.
+slice only on M7 and only north to south. The spine has the slice's M1 and
+M2 rails and M5 and M6 straps. Over the whole die the top has M7 straps at
+a 10.8 um pitch, M8 straps at 10.8 um and M9 straps at 25 um. Over a slice
+the M7 straps land on the slice's M6 supply pins through via stacks at a
+fixed pitch, which leaves the M7 tracks between them to signals. The top
+is fed from bumps at 50 um pitch for each rail on M9, 66 for each rail in
+six rows of 11, with each VSS bump between two VDD bumps of its row
+(``signoff/rbu_top.toml``). Each bump is modelled as one source point on
+the M9 strap under it.
+
+5.6 Placement results
+---------------------
+
+The table gives the latest placements of both levels. Timing is at the slow
+corner with ideal clocks and placement parasitics, and the placed target
+was a setup WNS of -44 ps or better. The top placed its slices from the
+abstract of Slice Placement Run 5, which comes from a placement without a
+clock tree, so every top figure is an estimate.
+
+==========================  =======================  =======================
+Figure                      Slice Placement Run 5    Top Placement Run 3
+==========================  =======================  =======================
+stage reached               detailed placement       detailed placement
+die (um)                    127.224 x 97.200         549.216 x 274.860
+cells                       19,895                   38,479
+flip-flops (scan)           5,390 (5,390)            10,140 (10,136)
+cell area (um2)             3,286                    6,297
+utilization                 50.7%                    not a target
+setup WNS / TNS (ps)        +92.0 / 0                -19.4 / -94.6
+failing endpoints           0                        9
+hold WNS, ideal (ps)        -0.3                     +0.9
+==========================  =======================  =======================
+
+The slice's worst paths are logic depth in the SRAM port's read choice and
+in the one-cycle tag match. The top's failing endpoints all start at
+``l1_rsp_valid`` and end in the fetch unit, because the tracker's pop in the
+cycle of the handshake moves its count, its read pointer and the next
+``l1_rsp_ready``. The floorplan check failed on Top Placement Run 3, whose
+power grid also made supply pins on M1, M2, M6 and M8, because the core was
+the whole die. The floorplan now insets the top's core by the slices'
+2.16 um margin. Clock tree, routing and the shift mode have not been run at
+either level.
 
 6 Power and IR drop
 ===================
@@ -685,7 +798,7 @@ Target                                          Limit
 ==============================================  =================
 idle standard-cell power                        15% of full load
 standard-cell power at a quarter of the rate    40% of full load
-flip-flops behind clock gates                   at least 92%
+flip-flops behind clock gates, flat             at least 92%
 SRAM enabled without a read or write            never
 static IR drop per rail at 1.25 x full load     3%
 ==============================================  =================
@@ -693,8 +806,8 @@ static IR drop per rail at 1.25 x full load     3%
 The sustained workload reaches only ``rays_per_cycle``, not two rays a
 cycle, so the drop at its own power is scaled by 1.25 x 2.0 /
 ``rays_per_cycle``. Down to 1.6 rays a cycle that factor is at most 1.56,
-so the drop at the workload's power is held to 3% / 1.56 = 1.9%. The drops
-of the two levels add, and the budget is shared out as given below.
+so the drop at the workload's power was held to 3% / 1.56 = 1.9%. The
+drops of the two levels add, and the budget is shared out as given below.
 
 =====================  ======================
 Level                  Drop at workload power
@@ -704,18 +817,35 @@ Level                  Drop at workload power
 sum                    1.9%
 =====================  ======================
 
-The project's IR script also reports the summed drop at the exact factor,
-which must stay within 3%. That check binds at ``BINS`` = 16. The lowest
-figure that the reference model gives there is 1.577 rays a cycle, where
-the factor is 1.59, so drops that just meet both shares would sum to 3.02%.
+The RTL's figure is below 1.6. With the bench's lowest figure, 1.546 from
+``test=workload`` at seed 1, the factor is 1.25 x 2.0 / 1.546 = 1.62, which
+exceeds the 1.56 that the split assumes. Drops that just meet both shares
+would then sum to 3.07% at full load, so the shares alone no longer hold
+the limit. The summed drop at the workload's power must stay within 1.86%.
+The project's IR script (``scripts/targets/ir_drop.py``, ``make
+targets-ir``) reads each level's drop per rail from its sign-off report and
+``rays_per_cycle`` from the top's, reports the summed drop at the exact
+factor and fails above 3%. That check binds. Neither level has a sign-off
+IR run yet, so the script has not judged a layout.
 
 Each SRAM is taken at 4 mW times the fraction of cycles in which the bench
 enables it. The four macros of a slice are enabled together, in every
-cycle with a read or a write. In the model they are enabled in 0.406 of the
-cycles at ``BINS`` = 16, so each macro draws about 1.6 mW at the sustained
-workload and 2 mW at two rays a cycle. The four macros of a slice then draw
-about 8 mW at full load over their 2,809 um2, or 2.8 W/mm2, and the bumps
-and straps over the SRAM rows set the top's drop.
+cycle with a read or a write. The bench derives that fraction from the rays
+written and read in its window, because every ray is written once and read
+once. In ``test=workload`` at seed 1 it is 0.385 over all slices and 0.405
+for the busiest slice, against 0.408 in the model's steady runs at
+``BINS`` = 16 (record section 5). A macro of the busiest slice then draws
+about 1.6 mW at the sustained workload and 2 mW at two rays a cycle. The
+four macros of a slice draw about 8 mW at full load over their
+2,809 um\ :sup:`2`, or 2.8 W/mm\ :sup:`2`, and the bumps and straps over the
+SRAM rows set the top's drop. The kit models the SRAM at one typical corner
+only, so every power figure that includes it is an estimate.
+
+The idle and quarter-rate ratios are measured from the routed netlists with
+the activity of the bench's ``test=idle`` and ``test=quarter`` runs. No
+routed netlist exists yet, so neither ratio has been measured. In
+``test=quarter`` at seed 2 the unit takes 0.507 rays a cycle and sends
+0.527, with an SRAM enable fraction of 0.129.
 
 7 Test
 ======
@@ -724,30 +854,27 @@ Every flip-flop except the reset synchronizers is a scan flip-flop. The
 chains stay inside one clock domain, so they need no lockup latch, and they
 shift at 100 MHz. Each slice's four chains run through its own
 ``scan_in`` and ``scan_out`` ports, and the top's chains hold only the
-top's own flip-flops. The chain numbering is given in Erica-RBU Ports, Registers and
-Timing, section 3.6. No chain may hold more than 1,500 flip-flops, and none
-may end on the first stage of a synchronizer.
+top's own flip-flops. The chain numbering is given in Erica-RBU Ports,
+Registers and Timing, section 3.6. No chain may hold more than 1,500
+flip-flops, and none may end on the first stage of a synchronizer.
 
-The flip-flop counts below were taken from the RTL with Yosys, after
-elaboration and memory mapping and before synthesis, at ``BINS`` = 16.
-They are estimates, since synthesis can still remove or merge some.
+The chains are not yet stitched. The counts below were taken on the placed
+databases of Slice Placement Run 5 and Top Placement Run 3, the top's by
+the clock port that each scan flip-flop's clock comes from.
 
-==========  ===========  ==========  ==================  ==================
-Chains      Clock        Level       Flip-flops          Flip-flops per
-                                     (estimate)          chain (estimate)
-==========  ===========  ==========  ==================  ==================
-0 to 31     ``clk``      each slice  5,390               1,348
-32 to 38    ``clk``      top         11,070              1,581
-39          ``clk_reg``  top         456                 456
-==========  ===========  ==========  ==================  ==================
+==========  ===========  ==========  ===========  ==================
+Chains      Clock        Level       Scan flops   Longest chain
+==========  ===========  ==========  ===========  ==================
+0 to 31     ``clk``      each slice  5,390        1,348
+32 to 38    ``clk``      top         9,680        1,383
+39          ``clk_reg``  top         456          456
+==========  ===========  ==========  ===========  ==================
 
-The top's ``clk`` flip-flops exceed the 10,500 that chains 32 to 38 can
-hold. The top therefore needs an eighth ``clk`` chain, or about 600 fewer
-flip-flops, before scan insertion. Its largest units are the lane merge
-registers and port FIFOs (5,765), the L1 unit with the column descriptor
-registers (2,527) and the column input registers (2,334).
-
-The slice's units count as follows.
+The four flip-flops left off the chains are the two stages of each reset
+synchronizer. Every chain is within its limit, with 610 flip-flops in hand
+in a slice and 820 in the top's ``clk`` chains. The slice's units count as
+follows, from the RTL after elaboration at ``BINS`` = 16, and synthesis
+kept the total.
 
 ==============================================  ===========
 Slice unit                                      Flip-flops
@@ -762,38 +889,85 @@ SRAM port and clock request                     12
 total                                           5,390
 ==============================================  ===========
 
-The four slice chains hold at most 6,000 flip-flops, which leaves about 600
-in hand. The tag, age and close queue grow with ``BINS``, by about 1,200
-flip-flops from 16 to 32 bins, which the four chains cannot hold.
+The tag stage, age and close queue grow with ``BINS``. At 32 bins the slice
+synthesizes to 6,780 flip-flops (Slice Sizing Run), which four chains of
+1,500 cannot hold.
 
 8 Sizing
 ========
 
-``BINS`` is planned at 16 and may be set from 8 to 32. It is set after the
-first synthesis to the value whose slice count comes nearest 24,000 cells,
-subject to the constraints below.
+``BINS`` is planned at 16 and may be set from 8 to 32. The plan sets it
+after the first synthesis to the value whose slice count comes nearest
+24,000 cells, and the specification adds the constraints below.
 
 - The bound of section 2.9 falls with the depth, so a larger ``BINS``
   lowers the throughput. The modelled figure is a constraint on the choice.
 - The summed IR drop at the exact factor of section 6 must stay within 3%
-  at the lowest modelled figure.
+  at the lowest figure.
 - The slice's flip-flops must fit its four scan chains (section 7).
 
-The reference model gives the figures below for the three sizes
-(Reference Model Run: Queue Depths, Throughput, sections 4.1 and 6). The
-last column is the summed drop at the exact factor if both levels just
-meet their shares of section 6.
+The slice was synthesized at each size (Slice Sizing Run), and the
+reference model gives the throughput for each (record sections 4.1 and 6).
+The table gives the counts, with the four SRAM macros among the cells, and
+the lowest modelled figure for both queue arrangements, with the IR factor
+at the lower of the two.
 
-====  =====  =====  ======  ======  =========  ===============
-BINS  DEPTH  bound  steady  lowest  IR factor  drop at shares
-====  =====  =====  ======  ======  =========  ===============
-8     32     1.882  1.715   1.671   1.50       2.85%
-16    16     1.778  1.622   1.577   1.59       3.02%
-32    8      1.600  1.489   1.489   1.68       3.19%
-====  =====  =====  ======  ======  =========  ===============
+====  =====  ======  =====  ======  =======  =======  =========
+BINS  DEPTH  Cells   Flops  steady  lowest,  lowest,  IR factor
+                                    apart    shared
+====  =====  ======  =====  ======  =======  =======  =========
+8     32     15,853  4,796  1.721   1.692    1.470    1.70
+16    16     19,566  5,390  1.634   1.577    1.591    1.59
+32    8      27,324  6,780  1.487   1.487    1.538    1.68
+====  =====  ======  =====  ======  =======  =======  =========
 
-``BINS`` = 32 is therefore ruled out by its throughput, its IR factor and
-its scan chains. ``BINS`` = 16 holds only if the measured drops sum to at
-most 1.89% at the workload's power, and ``BINS`` = 8 meets every
-constraint. The choice and the counts behind it are kept in the sizing
-record in ``runs/``.
+The count rule alone would choose 32 bins, whose 27,324 cells come nearest
+24,000. That size breaks the chain limit with 6,780 flip-flops against
+4 x 1,500, and it lowers the throughput with either queue arrangement. With
+the shared input queue of the RTL, 8 bins gives the lowest figure of the
+three. ``BINS`` therefore stays at 16, where the slice is 18% below the
+plan's cell estimate in synthesis. The choice and the counts behind it are
+kept in Slice Sizing Run: Cells by BINS.
+
+9 Verification
+==============
+
+The reference model (``make model``) gives the expected figures and checks
+the close rules in its self-test. The self-checking testbench ``rbu_tb``
+runs the whole unit in nine runs, which ``make bench`` passes to the
+sign-off bench check of each level. Every run checks each ray's payload,
+order and packet, each header against its L1 response, the port rules of
+Erica-RBU Ports, Registers and Timing, and the header latency of section
+2.7, and fails if any case that the run must show is not seen. The table
+gives the runs, each with its seed, and their figures from the signoff run
+of ``signoff/rbu_top.toml``, where every run ended in BENCH PASS.
+
+==========================  =================================  ===========================
+Run                         Content                            Figures
+==========================  =================================  ===========================
+``test=workload`` seed 1    sustained workload                 ``rays_per_cycle`` 1.546,
+                                                               SRAM enable 0.385
+``test=quarter`` seed 2     a quarter of the ray rate          0.527 rays a cycle out
+``test=idle`` seed 3        no traffic                         no ray out
+``test=crowded`` seed 4     24 live instances per slice        0.409 rays a cycle out
+``test=directed`` seed 5    directed cases of the design       16 cases
+                            review
+``test=resets`` seed 6      each reset alone, both together,   18 cases
+                            minimum lengths, first-cycle
+                            accesses, random start
+``test=sweep`` seed 7       resets in each cycle of a commit   8 cases
+                            and a snapshot, random start
+``test=traffic`` seed 8     back-pressure on every port,       9 cases
+                            register traffic
+``test=tracker`` seed 9     tracker full, L1 latency 90 to     32 requests outstanding
+                            120 cycles
+==========================  =================================  ===========================
+
+Mutants and coverage come from the sign-off checks of both levels (``make
+mutants``, ``make coverage``). The top caught 28 of 30 mutants and 18 of 20
+control mutants, the slice 29 of 30 and 18 of 20. Line coverage is 99.8% and
+branch coverage 99.6% at the top (99.6% and 99.6% for the slice), with two
+lines of the tag stage not reached at either level. The four-state Icarus
+check (``make xprop``) runs each level through reset and traffic and fails
+on an unknown control output. The gate-level runs of the sign-off bench have
+not yet been made.
