@@ -75,9 +75,9 @@ set_input_delay  {*}$outside -min 0             [get_ports out_credit]
 set_output_delay {*}$outside -max $spine_budget [get_ports {pkt_valid pkt_rays[*] out_valid out_data[*] out_header out_last}]
 set_output_delay {*}$outside -min 0             [get_ports {pkt_valid pkt_rays[*] out_valid out_data[*] out_header out_last}]
 
-# Reset copy and clock request
-set_input_delay  {*}$outside -max $spine_budget [get_ports rst_n]
-set_input_delay  {*}$outside -min 0             [get_ports rst_n]
+# Reset copy, age limit and clock request
+set_input_delay  {*}$outside -max $spine_budget [get_ports {rst_n age_limit[*]}]
+set_input_delay  {*}$outside -min 0             [get_ports {rst_n age_limit[*]}]
 set_output_delay {*}$outside -max $spine_budget [get_ports active]
 set_output_delay {*}$outside -min 0             [get_ports active]
 

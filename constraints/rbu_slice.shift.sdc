@@ -52,7 +52,7 @@ set_output_delay {*}$outside -max $spine_budget [get_ports {scan_out[*]}]
 set_output_delay {*}$outside -min 0             [get_ports {scan_out[*]}]
 
 # Functional ports
-set functional_inputs [get_ports {rst_n ray_valid ray_data[*] ray_inst[*] close_ack desc_valid desc_data[*] out_credit}]
+set functional_inputs [get_ports {rst_n age_limit[*] ray_valid ray_data[*] ray_inst[*] close_ack desc_valid desc_data[*] out_credit}]
 set functional_outputs [get_ports {ray_credit close_valid close_inst[*] close_cause[*] desc_credit desc_ready
   pkt_valid pkt_rays[*] out_valid out_data[*] out_header out_last active}]
 set_input_delay  {*}$outside -max $spine_budget $functional_inputs

@@ -169,9 +169,8 @@ In functional mode ``scan_en`` and ``test_mode`` are low. In scan shift mode
 both are high and every scan flip-flop shifts from ``scan_in`` to
 ``scan_out``. Chains 0 to 31 run through the slices, four per slice (chain
 ``4 * s + k`` is chain ``k`` of slice ``s``). Chains 32 to 38 hold the top
-level's ``clk`` flip-flops and chain 39 its ``clk_reg`` flip-flops. The
-chains are stitched in the layout. The RTL ties ``scan_out`` low, so the
-chains exist only in the netlists after placement.
+level's ``clk`` flip-flops and chain 39 its ``clk_reg`` flip-flops. Chains
+are stitched after placement, and the RTL ties ``scan_out`` low.
 
 4 Registers
 ===========

@@ -3,7 +3,7 @@
 # ============================================================================
 
 FLOW_OUT     := $(BUILD)/flow
-FLOW_THREADS := 6
+FLOW_THREADS := 8
 VARIANT      ?= base
 BINS         ?=
 
@@ -81,7 +81,7 @@ $(call flow_stamps,$(1))/floorplan.sum: $(call flow_stamps,$(1))/views.sum FORCE
 	$$(call flow_sum,floorplan,$$< $$(filter-out %/pins.tcl,$$(wildcard flow/$(1)/*.tcl)) flow/lib/scan.tcl)
 
 $(call flow_stamps,$(1))/place.sum: $(call flow_stamps,$(1))/floorplan.sum FORCE
-	$$(call flow_sum,place,$$< flow/$(1)/pins.tcl flow/lib/supplies.tcl flow/lib/test_free.tcl)
+	$$(call flow_sum,place,$$< flow/$(1)/pins.tcl flow/lib/supplies.tcl flow/lib/test_free.tcl flow/lib/legalized.tcl flow/lib/port_buffers.tcl)
 
 $(call flow_results,$(1))/1_2_yosys.v: $(call flow_stamps,$(1))/synth.sum
 	$$(call flow_orfs,$(1)) do-yosys-canonicalize do-yosys
@@ -104,7 +104,7 @@ floorplan-$(1): $(call flow_results,$(1))/2_floorplan.odb
 place-$(1): $(call flow_results,$(1))/3_place.odb
 
 # Abstract: LEF, and Liberty written one corner a session
-$(call flow_results,$(1))/$(1).lef: $(call flow_results,$(1))/$$(ABSTRACT_STAGE).odb
+$(call flow_results,$(1))/$(1).lef: $(call flow_results,$(1))/$$(ABSTRACT_STAGE).odb flow/lib/abstract.tcl
 	$$(foreach corner,slow typical fast,$$(call flow_run,$(1),flow/lib/abstract.tcl,$$(ABSTRACT_STAGE)) CORNERS=$$(corner) RUN_LOG_NAME_STEM=abstract_$$(corner) &&) true
 
 .PHONY: abstract-$(1)
@@ -137,12 +137,15 @@ slice-views:
 # CI places rbu_slice globally and holds that database to its constraints,
 # macros and supplies. The floorplan and scan targets are judged once the
 # cells are legal, and the top's constraints on its netlist.
-CHECK_STAGE ?= 3_place
-EARLY_OUT   := $(BUILD)/signoff
+# Either stage may name another database of the same run, such as a
+# damaged copy that shows a check failing.
+PLACED_STAGE ?= 3_3_place_gp
+CHECK_STAGE  ?= 3_place
+EARLY_OUT    := $(BUILD)/signoff
 
 .PHONY: ci-flow check-floorplan early
-ci-flow: $(call flow_results,rbu_slice)/3_3_place_gp.odb
-	$(call flow_run,rbu_slice,scripts/check_placed.tcl,3_3_place_gp)
+ci-flow: $(call flow_results,rbu_slice)/$(PLACED_STAGE).odb
+	$(call flow_run,rbu_slice,scripts/check_placed.tcl,$(PLACED_STAGE))
 
 check-floorplan: $(call flow_results,rbu_slice)/$(CHECK_STAGE).odb
 	$(call flow_run,rbu_slice,scripts/check_floorplan.tcl,$(CHECK_STAGE))

@@ -45,6 +45,7 @@ set targets {
     macro       fakeram_256x64
     orients     {R0 MY}
     halo        2.0
+    chains      {clk 4}
   }
   rbu_top {
     utilization {}
@@ -55,6 +56,7 @@ set targets {
     macro       rbu_slice
     orients     {R0 MX}
     halo        0.0
+    chains      {clk 7 clk_reg 1}
   }
 }
 set target [dict get $targets $level]
@@ -218,6 +220,29 @@ proc chain_length {net} {
   return $length
 }
 
+# Clock port behind a flop's clock pin, through clock gates and buffers
+proc clock_root {net} {
+  for {set depth 0} {$depth < 64 && $net ne "NULL"} {incr depth} {
+    foreach bterm [$net getBTerms] {
+      return [$bterm getName]
+    }
+    set driver [$net getFirstOutput]
+    if {$driver eq "NULL"} {
+      break
+    }
+    set inst [$driver getInst]
+    set master [[$inst getMaster] getName]
+    if {[string match ICG* $master]} {
+      set net [[$inst findITerm CLK] getNet]
+    } elseif {[regexp {^(BUF|HB|INV|CKINV)} $master]} {
+      set net [[$inst findITerm A] getNet]
+    } else {
+      break
+    }
+  }
+  return unknown
+}
+
 set chains {}
 foreach bterm [$block getBTerms] {
   if {[string match scan_in* [$bterm getName]] && [$bterm getNet] ne "NULL"} {
@@ -230,7 +255,21 @@ if {$stitched} {
     judge [expr {$length > 0 && $length <= 1500}] "chain from $name holds $length flops, at most 1500"
   }
 } else {
-  puts "note chains are not stitched yet, so their lengths are not judged"
+  # Unstitched: each clock's scan flops over its planned chains
+  set domain_flops {}
+  foreach inst [$block getInsts] {
+    if {[string match SDF* [[$inst getMaster] getName]]} {
+      dict incr domain_flops [clock_root [[$inst findITerm CLK] getNet]]
+    }
+  }
+  foreach {clock count} [dict get $target chains] {
+    set flops_in_domain [expr {[dict exists $domain_flops $clock] ? [dict get $domain_flops $clock] : 0}]
+    set longest [expr {($flops_in_domain + $count - 1) / $count}]
+    judge [expr {$flops_in_domain > 0 && $longest <= 1500}] \
+      "$flops_in_domain $clock scan flops on $count planned chains, at most $longest a chain, limit 1500"
+  }
+  set other [dict keys [dict remove $domain_flops {*}[dict keys [dict get $target chains]]]]
+  judge [expr {[llength $other] == 0}] "no scan flop outside the planned clocks $other"
 }
 
 puts "check_floorplan: $level, [expr {$failures ? "$failures failed" : "passed"}]"

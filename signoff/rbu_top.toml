@@ -45,3 +45,23 @@ name = "rbu_slice"
 lef = "build/flow/rbu_slice/results/asap7/rbu_slice/base/rbu_slice.lef"
 gds = "build/flow/rbu_slice/results/asap7/rbu_slice/base/6_final.gds"
 lib = { slow = "build/flow/rbu_slice/results/asap7/rbu_slice/base/rbu_slice_slow.lib", typical = "build/flow/rbu_slice/results/asap7/rbu_slice/base/rbu_slice_typical.lib", fast = "build/flow/rbu_slice/results/asap7/rbu_slice/base/rbu_slice_fast.lib" }
+
+# Bumps at 50 um pitch for each rail, one source point each on the M9 strap
+# under it. The VSS bumps sit 25 um east of the VDD ones.
+[power]
+sources.VDD = [
+  ["M9", 8.2, 12.5], ["M9", 58.2, 12.5], ["M9", 108.2, 12.5], ["M9", 158.2, 12.5], ["M9", 208.2, 12.5], ["M9", 258.2, 12.5], ["M9", 308.2, 12.5], ["M9", 358.2, 12.5], ["M9", 408.2, 12.5], ["M9", 458.2, 12.5], ["M9", 508.2, 12.5],
+  ["M9", 8.2, 62.5], ["M9", 58.2, 62.5], ["M9", 108.2, 62.5], ["M9", 158.2, 62.5], ["M9", 208.2, 62.5], ["M9", 258.2, 62.5], ["M9", 308.2, 62.5], ["M9", 358.2, 62.5], ["M9", 408.2, 62.5], ["M9", 458.2, 62.5], ["M9", 508.2, 62.5],
+  ["M9", 8.2, 112.5], ["M9", 58.2, 112.5], ["M9", 108.2, 112.5], ["M9", 158.2, 112.5], ["M9", 208.2, 112.5], ["M9", 258.2, 112.5], ["M9", 308.2, 112.5], ["M9", 358.2, 112.5], ["M9", 408.2, 112.5], ["M9", 458.2, 112.5], ["M9", 508.2, 112.5],
+  ["M9", 8.2, 162.5], ["M9", 58.2, 162.5], ["M9", 108.2, 162.5], ["M9", 158.2, 162.5], ["M9", 208.2, 162.5], ["M9", 258.2, 162.5], ["M9", 308.2, 162.5], ["M9", 358.2, 162.5], ["M9", 408.2, 162.5], ["M9", 458.2, 162.5], ["M9", 508.2, 162.5],
+  ["M9", 8.2, 212.5], ["M9", 58.2, 212.5], ["M9", 108.2, 212.5], ["M9", 158.2, 212.5], ["M9", 208.2, 212.5], ["M9", 258.2, 212.5], ["M9", 308.2, 212.5], ["M9", 358.2, 212.5], ["M9", 408.2, 212.5], ["M9", 458.2, 212.5], ["M9", 508.2, 212.5],
+  ["M9", 8.2, 262.5], ["M9", 58.2, 262.5], ["M9", 108.2, 262.5], ["M9", 158.2, 262.5], ["M9", 208.2, 262.5], ["M9", 258.2, 262.5], ["M9", 308.2, 262.5], ["M9", 358.2, 262.5], ["M9", 408.2, 262.5], ["M9", 458.2, 262.5], ["M9", 508.2, 262.5],
+]
+sources.VSS = [
+  ["M9", 30.0, 12.5], ["M9", 80.0, 12.5], ["M9", 130.0, 12.5], ["M9", 180.0, 12.5], ["M9", 230.0, 12.5], ["M9", 280.0, 12.5], ["M9", 330.0, 12.5], ["M9", 380.0, 12.5], ["M9", 430.0, 12.5], ["M9", 480.0, 12.5], ["M9", 530.0, 12.5],
+  ["M9", 30.0, 62.5], ["M9", 80.0, 62.5], ["M9", 130.0, 62.5], ["M9", 180.0, 62.5], ["M9", 230.0, 62.5], ["M9", 280.0, 62.5], ["M9", 330.0, 62.5], ["M9", 380.0, 62.5], ["M9", 430.0, 62.5], ["M9", 480.0, 62.5], ["M9", 530.0, 62.5],
+  ["M9", 30.0, 112.5], ["M9", 80.0, 112.5], ["M9", 130.0, 112.5], ["M9", 180.0, 112.5], ["M9", 230.0, 112.5], ["M9", 280.0, 112.5], ["M9", 330.0, 112.5], ["M9", 380.0, 112.5], ["M9", 430.0, 112.5], ["M9", 480.0, 112.5], ["M9", 530.0, 112.5],
+  ["M9", 30.0, 162.5], ["M9", 80.0, 162.5], ["M9", 130.0, 162.5], ["M9", 180.0, 162.5], ["M9", 230.0, 162.5], ["M9", 280.0, 162.5], ["M9", 330.0, 162.5], ["M9", 380.0, 162.5], ["M9", 430.0, 162.5], ["M9", 480.0, 162.5], ["M9", 530.0, 162.5],
+  ["M9", 30.0, 212.5], ["M9", 80.0, 212.5], ["M9", 130.0, 212.5], ["M9", 180.0, 212.5], ["M9", 230.0, 212.5], ["M9", 280.0, 212.5], ["M9", 330.0, 212.5], ["M9", 380.0, 212.5], ["M9", 430.0, 212.5], ["M9", 480.0, 212.5], ["M9", 530.0, 212.5],
+  ["M9", 30.0, 262.5], ["M9", 80.0, 262.5], ["M9", 130.0, 262.5], ["M9", 180.0, 262.5], ["M9", 230.0, 262.5], ["M9", 280.0, 262.5], ["M9", 330.0, 262.5], ["M9", 380.0, 262.5], ["M9", 430.0, 262.5], ["M9", 480.0, 262.5], ["M9", 530.0, 262.5],
+]

@@ -346,6 +346,9 @@ module rbu_tb;
           end
         end
         else begin
+          if (monitor[0].ready)
+            deadline.beside_held = 0;
+
           // A free port carries no other packet and keeps ready high
           for (int port = 0; port < 2; port++) begin
             if (monitor[port].presented && monitor[port].presented_serial != deadline.serial)
@@ -379,11 +382,29 @@ module rbu_tb;
         end
       end
 
+      if (done && deadline.beside_held && deadline.port_free[1])
+        note_case("lone_packet_beside_held_port");
+
       if (done)
         sb.deadlines.delete(index);
       else
         index++;
     end
+  endfunction
+
+  // Port 0 held near the end of its packet and port 1 free, with no other
+  // header to come. Eight beats left at the port are the six of its FIFO
+  // and two that the unit has still to load.
+  function automatic bit beside_held_port(int unsigned serial);
+    int left;
+    if (monitor[0].state != 2 || monitor[0].ready || sb.deadlines.size() != 0)
+      return 0;
+    if (monitor[1].in_progress() || monitor[1].presented || !monitor[1].ready)
+      return 0;
+    if (!sb.requests.exists(serial) || sb.requests[serial].slice == slice_of(monitor[0].packet.inst))
+      return 0;
+    left = monitor[0].packet.count + 1 - monitor[0].beat;
+    return left <= 8;
   endfunction
 
   // Three responses of one slice then another's, each offered by the L1 as
@@ -467,6 +488,7 @@ module rbu_tb;
     longint cycle;
     bit     judge;
     bit     free[2];
+    bit     beside;
 
     if (bench_ready) begin
       cycle  = cycle_now + 1;
@@ -498,7 +520,10 @@ module rbu_tb;
             free[port] = !monitor[port].in_progress() && monitor[port].ready;
           if (sb.requests.exists(l1.rsp_serial))
             response_sequence(sb.requests[l1.rsp_serial].slice, l1.taken_at_once);
+          beside = beside_held_port(l1.rsp_serial);
           sb.response(l1.rsp_serial, cycle, free[0], free[1]);
+          if (beside && sb.deadlines.size() == 1)
+            sb.deadlines[0].beside_held = 1;
         end
         back_pressure_cases();
       end
@@ -1321,6 +1346,41 @@ module rbu_tb;
         fail("stalled one-ray packet: first instance not sent as one ray");
     end
 
+    // Lone packet beside a held port. Port 0 is held from the beat that
+    // leaves one or two beats of its full bin unloaded once its FIFO is
+    // full, and the L1 keeps the other slice's response back until the
+    // stall has settled.
+    for (int left = 1; left <= 2; left++) begin
+      inst[0] = pool.fresh(2);
+      inst[1] = pool.fresh(5);
+      monitor[0].stall_inst   = inst[0];
+      monitor[0].stall_beat   = DEPTH - 5 - left;
+      monitor[0].stall_length = 60;
+      monitor[0].stall_armed  = 1;
+      l1.present_percent      = 0;
+      start = cycle_now + 4;
+      send(0, inst[0], DEPTH, start);
+      send(1, inst[1], DEPTH, start + DEPTH + 4);
+
+      // First response only
+      for (int waited = 0; waited < 400 && l1.unanswered() == 0; waited++)
+        step();
+      l1.present_percent = 100;
+      for (int waited = 0; waited < 400 && l1.unanswered() > 0; waited++)
+        step();
+      l1.present_percent = 0;
+
+      for (int waited = 0; waited < 400 && (monitor[0].stall_armed || l1.unanswered() == 0); waited++)
+        step();
+      while (cycle_now < monitor[0].stall_until - 54)
+        step();
+      if (monitor[0].stall_armed || l1.unanswered() != 1 || cycle_now > monitor[0].stall_until - 30)
+        fail($sformatf("lone packet beside a held port %0d: stall and response not in place", left));
+      l1.present_percent = 100;
+      wait_quiet($sformatf("lone packet beside a held port %0d", left));
+      monitor[0].stall_armed = 0;
+    end
+
     // Every bin of every slice opens without an eviction, twice, so that
     // each bin has been freed once in between
     for (int round = 0; round < 2; round++) begin
@@ -1858,7 +1918,8 @@ module rbu_tb;
                             "eviction_after_hit", "age_expiry_with_hit", "fill_before_age_expiry",
                             "fill_at_age_expiry", "bin_filled_back_to_back", "burst_48_rays_one_instance",
                             "one_ray_packet_held_with_next_response", "output_port_held",
-                            "input_queue_filled_while_waiting", "fill_behind_drain", "eviction_order"};
+                            "input_queue_filled_while_waiting", "fill_behind_drain", "eviction_order",
+                            "lone_packet_beside_held_port"};
       "resets":   names = '{"random_start", "both_resets_together", "core_reset_minimum_length",
                             "register_reset_minimum_length", "core_reset_alone_mid_traffic",
                             "register_reset_alone_mid_traffic", "ray_offered_first_cycle_after_core_reset",

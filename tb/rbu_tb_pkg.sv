@@ -227,6 +227,7 @@ package rbu_tb_pkg;
     int unsigned previous         = 0;
     bit          previous_seen    = 0;
     bit          previous_blocked = 0;
+    bit          beside_held      = 0;
   endclass
 
   // ==========================================================================

@@ -15,8 +15,36 @@ estimate_parasitics -placement
 set_clock_latency -source 0 [all_clocks]
 
 set corner $::env(CORNERS)
-write_timing_model -library_name $::env(DESIGN_NAME)_$corner \
-  $::env(RESULTS_DIR)/$::env(DESIGN_NAME)_$corner.lib
+set view $::env(RESULTS_DIR)/$::env(DESIGN_NAME)_$corner.lib
+write_timing_model -library_name $::env(DESIGN_NAME)_$corner $view
+
+# Before the clock tree each clock gate drives hundreds of flops, and the
+# model's max_clock_tree_path comes to about 1 ns. The top, with ideal
+# clocks, takes it off every output arc (close_valid arrived 880 ps before
+# the edge), so both tree paths are zeroed until the views come from a
+# stage with a tree.
+if {[string index $::env(FLOW_STAGE) 0] < 4} {
+  set channel [open $view]
+  set lines [split [read $channel] "\n"]
+  close $channel
+  set zeroed 0
+  set tree_path 0
+  set text {}
+  foreach line $lines {
+    if {[regexp {timing_type : (min|max)_clock_tree_path;} $line]} {
+      set tree_path 1
+    } elseif {$tree_path && [regsub {values\("[^"]*"\)} $line {values("0.00000")} line]} {
+      incr zeroed
+    } elseif {[regexp {timing\(\)} $line]} {
+      set tree_path 0
+    }
+    lappend text $line
+  }
+  set channel [open $view w]
+  puts -nonewline $channel [join $text "\n"]
+  close $channel
+  utl::info FLW 910 "Zeroed $zeroed clock tree path values in $view."
+}
 if {$corner eq "slow"} {
   write_abstract_lef -bloat_occupied_layers $::env(RESULTS_DIR)/$::env(DESIGN_NAME).lef
 }

@@ -43,5 +43,5 @@ while not layer.at_end():
 view.max_hier()
 view.zoom_fit()
 pixels = int(globals().get("width", 640))
-box = view.box()
+box = canvas.dbbox()
 view.save_image(out, pixels, max(1, int(pixels * box.height() / box.width())))

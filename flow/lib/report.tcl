@@ -85,7 +85,56 @@ report_checks -path_delay max -corner slow -group_path_count 10 -endpoint_path_c
 report_checks -path_delay min -corner fast -group_path_count 3 -digits 1 > $out/hold_paths.txt
 report_check_types -max_slew -max_capacitance -max_fanout -violators > $out/electrical.txt
 
-# Boxes for the picture: instances by kind, supply straps, signal ports
+# Worst endpoints by depth and distance
+# Cells are the gates after the launching flop or port. Span is the straight
+# distance from launch to endpoint, wire the sum of the driver-to-load hops.
+proc pin_point {pin} {
+  lassign [sta::pin_location $pin] x y
+  return [list [expr {$x * 1e6}] [expr {$y * 1e6}]]
+}
+proc hop {a b} {
+  lassign $a ax ay
+  lassign $b bx by
+  return [expr {abs($ax - $bx) + abs($ay - $by)}]
+}
+set table [open $out/worst_paths.txt w]
+puts $table [format "%8s %5s %7s %7s  %s" slack_ps cells span_um wire_um "start -> end"]
+foreach end [find_timing_paths -path_delay max -corner slow -group_path_count 400 \
+    -endpoint_path_count 1 -sort_by_slack] {
+  set data {}
+  foreach pin [[$end path] pins] {
+    if {[llength $data] && [$pin is_top_level_port]} {
+      lappend data $pin
+      break
+    }
+    if {[$pin is_top_level_port]} {
+      lappend data $pin
+      continue
+    }
+    set iterm [lindex [sta::sta_to_db_pin $pin] 0]
+    set master [[$iterm getInst] getMaster]
+    if {[llength $data] && [$iterm isInputSignal] && ([$master isSequential] || [$master isBlock])} {
+      break
+    }
+    lappend data $pin
+  }
+  set data [lreverse $data]
+  set wire 0.0
+  set cells -1
+  foreach driver [lrange $data 0 end-1] load [lrange $data 1 end] {
+    if {[$driver is_driver]} {
+      incr cells
+      set wire [expr {$wire + [hop [pin_point $driver] [pin_point $load]]}]
+    }
+  }
+  puts $table [format "%8.1f %5d %7.1f %7.1f  %s -> %s" [sta::time_sta_ui [$end slack]] \
+    [expr {max($cells, 0)}] [hop [pin_point [lindex $data 0]] [pin_point [lindex $data end]]] $wire \
+    [get_full_name [lindex $data 0]] [get_full_name [lindex $data end]]]
+}
+close $table
+
+# Boxes for the picture: instances by kind, straps of the supply pin layer,
+# signal ports
 set boxes [open $out/boxes.txt w]
 proc box_line {channel kind box} {
   global dbu
@@ -106,6 +155,7 @@ foreach inst [$block getInsts] {
   }
   box_line $boxes $kind [$inst getBBox]
 }
+set supply_layer [[[lindex [[lindex [[$block findBTerm VDD] getBPins] 0] getBoxes] 0] getTechLayer] getName]
 foreach net [$block getNets] {
   if {[$net getSigType] ni {POWER GROUND}} {
     continue
@@ -115,7 +165,7 @@ foreach net [$block getNets] {
       if {[$wire isVia]} {
         continue
       }
-      if {[[$wire getTechLayer] getName] in {M6 M7 M8 M9}} {
+      if {[[$wire getTechLayer] getName] eq $supply_layer} {
         box_line $boxes strap $wire
       }
     }

@@ -53,6 +53,6 @@ export IO_PLACER_V           = M5 M3
 export PLACE_DENSITY         = 0.60
 export PRE_GLOBAL_PLACE_TCL  = $(PROJECT)/flow/lib/test_free.tcl
 export PRE_RESIZE_TCL        = $(PROJECT)/flow/lib/test_free.tcl
-export POST_GLOBAL_PLACE_TCL = $(PROJECT)/flow/lib/supplies.tcl
+export POST_GLOBAL_PLACE_TCL = $(PROJECT)/flow/lib/port_buffers.tcl
 export POST_RESIZE_TCL       = $(PROJECT)/flow/lib/supplies.tcl
 export POST_DETAIL_PLACE_TCL = $(PROJECT)/flow/lib/supplies.tcl

@@ -22,7 +22,11 @@ set spine [expr {round(76.0 / 0.54) * 0.54}]
 set width  [expr {4 * $slice_width + 3 * $channel + 2 * $margin}]
 set height [expr {2 * $slice_height + $spine + 2 * $margin}]
 set ::env(DIE_AREA)  [format "0 0 %.3f %.3f" $width $height]
-set ::env(CORE_AREA) $::env(DIE_AREA)
+
+# Core inset by the margin, so that only the M9 straps reach the die edge
+# and become supply pins
+set ::env(CORE_AREA) [format "%.3f %.3f %.3f %.3f" $margin $margin \
+  [expr {$width - $margin}] [expr {$height - $margin}]]
 
 utl::info FLW 908 [format "Slice %.3f x %.3f um, top %.3f x %.3f um (%.3f:1), spine %.2f um." \
   $slice_width $slice_height $width $height [expr {$width / $height}] $spine]
