@@ -1346,11 +1346,11 @@ module rbu_tb;
         fail("stalled one-ray packet: first instance not sent as one ray");
     end
 
-    // Lone packet beside a held port. Port 0 is held from the beat that
-    // leaves one or two beats of its full bin unloaded once its FIFO is
-    // full, and the L1 keeps the other slice's response back until the
-    // stall has settled.
-    for (int left = 1; left <= 2; left++) begin
+    // Lone packet beside a held port. Port 0 is held at seven points around
+    // the end of its full bin, from two beats still to load to all beats
+    // loaded and waiting in its FIFO, and the L1 keeps the other slice's
+    // response back until the stall has settled.
+    for (int left = -4; left <= 2; left++) begin
       inst[0] = pool.fresh(2);
       inst[1] = pool.fresh(5);
       monitor[0].stall_inst   = inst[0];

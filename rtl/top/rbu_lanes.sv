@@ -139,10 +139,11 @@ module rbu_lanes
 
   // Both picks on one slice go to lane 0, unless lane 1 is idle and lane 0
   // is not: a packet queued behind a stalled port would miss its header
-  // latency while the other port stands free.
+  // latency while the other port stands free. A lane is idle only once its
+  // port FIFO has drained, since a held port keeps beats there.
   always_comb begin
     for (int l = 0; l < 2; l++) begin
-      idle[l] = ~busy[l] & ~next_valid[l];
+      idle[l] = ~busy[l] & ~next_valid[l] & (lane_credit[l] == CREDIT_W'(ENTRIES));
     end
     same_pick     = pick[0] == pick[1];
     prefer_second = idle[1] & ~idle[0];
