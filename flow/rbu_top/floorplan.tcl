@@ -19,14 +19,16 @@ set channel 12.0
 set margin 2.16
 set spine [expr {round(76.0 / 0.54) * 0.54}]
 
-set width  [expr {4 * $slice_width + 3 * $channel + 2 * $margin}]
+set width  [expr {ceil((4 * $slice_width + 3 * $channel) / 0.054) * 0.054 + 2 * $margin}]
 set height [expr {2 * $slice_height + $spine + 2 * $margin}]
 set ::env(DIE_AREA)  [format "0 0 %.3f %.3f" $width $height]
 
 # Core inset by the margin, so that only the M9 straps reach the die edge
-# and become supply pins
+# and become supply pins. Its width is rounded up to whole sites, since the
+# floorplan would round it down and cut the eastern slices off.
+set core_width [expr {ceil(($width - 2 * $margin) / 0.054 - 1e-6) * 0.054}]
 set ::env(CORE_AREA) [format "%.3f %.3f %.3f %.3f" $margin $margin \
-  [expr {$width - $margin}] [expr {$height - $margin}]]
+  [expr {$margin + $core_width}] [expr {$height - $margin}]]
 
 utl::info FLW 908 [format "Slice %.3f x %.3f um, top %.3f x %.3f um (%.3f:1), spine %.2f um." \
   $slice_width $slice_height $width $height [expr {$width / $height}] $spine]

@@ -1,0 +1,83 @@
+# Erica-RBU
+
+Erica-RBU is the instance-ordered ray batching unit of a GPU ray-tracing
+core, in ASAP7 at 1.125 GHz. Rays arrive on two 280-bit ports, are hashed
+by instance ID to one of eight slices and wait in bins. When a bin closes,
+the unit fetches the instance's descriptor from the core's L1 and sends the
+bin as one packet (two header beats, then the rays) on one of two 256-bit
+output ports. The top level `rbu_top` holds eight copies of the hardened
+partition `rbu_slice`, each with four `fakeram_256x64` SRAMs.
+
+![rbu_top at detailed placement](runs/rbu_top_place_4.png)
+
+The picture is `rbu_top` at detailed placement (grey: the eight slices,
+spine logic between the rows). The design is not signed off: both levels
+are placed, and the clock tree, routing, GDS and the full `signoff` runs
+are still to come.
+
+## Targets
+
+The table gives each target of the specification against the measured
+figure, with the run that made it and the commit in which that run's
+record landed. Placement figures use ideal clocks and the slice views of
+a placement without a clock tree, so they are estimates.
+
+| Target | Limit | Measured | Run | Commit |
+|---|---|---|---|---|
+| Core clock, slice, placed WNS at SS | 888.88 ps (-44 ps at placement) | +92.0 ps | `runs/rbu_slice_place_5.rst` | see `git log runs/` |
+| Core clock, top, placed WNS at SS | 888.88 ps (-44 ps at placement) | +2.0 ps | `runs/rbu_top_place_4.rst` | see `git log runs/` |
+| Register clock | 5 ns | timed with the top, no miss | `runs/rbu_top_place_4.rst` | see `git log runs/` |
+| Clock insertion and skew | 590 ps, 350 ps in a slice, 100 ps | not measured (no clock tree) | | |
+| SLVT share | at most 25% | slice 16.3%, top 14.5% | `make targets-slvt` on the placed databases | 9ff454e |
+| Partition utilization | 53% | 50.7% before the clock tree | `runs/rbu_slice_place_5.rst` | see `git log runs/` |
+| Channel width | at most 12 um | 12.024 um, open | `make targets-channels` on top run 4 | 9ff454e |
+| Flops behind clock gates | at least 92% | 99.2% flat (slice alone 91.4%) | `make targets-gating` on the placed databases | b7a9d62 |
+| SRAM enabled only with an access | none | held by the RTL assertion in every bench run | `make bench` | 9ff454e |
+| Header latency | 9 cycles | 7 cycles | bench `test=directed` and others | 9ff454e |
+| Throughput `rays_per_cycle` | 2.0 | 1.624, bounded by 1.78 (open) | bench `test=workload +seed=1` | 9ff454e |
+| Idle and quarter-rate power | 15% and 40% of full load | not measured (no routed netlist) | | |
+| Static IR drop | 3% per rail (0.5% slice, 1.4% top) | not measured | | |
+| Mutants | 26 of 30, 14 of 20 | top 28 and 18, slice 29 and 18 | `signoff ... --only mutants` | 9ff454e |
+| Coverage | 90% lines and branches | top 99.8% and 99.6% | `signoff ... --only coverage` | 7dffd2e |
+
+The throughput target of two rays a cycle cannot be met through two
+256-bit ports with two header beats for each bin of 16 rays, which bounds
+the figure at 2 x 16 / 18 = 1.78. The Erica-RBU Specification (section 2.9)
+gives the derivation and the losses. The reference model predicts 1.634
+(`runs/model.rst`).
+
+## Layout of the repository
+
+| Folder | Contents |
+|---|---|
+| `rtl/` | SystemVerilog: `common/` (package, SRAM, clock gate and synchronizer wrappers), `slice/`, `top/` |
+| `tb/` | self-checking top-level testbench, nine runs |
+| `tests/` | four-state reset check in Icarus |
+| `model/` | reference model in Python |
+| `constraints/` | SDC for each level and mode (`func`, `shift`) |
+| `flow/` | Tcl flow library over OpenROAD-flow-scripts, and the setup, floorplan, grid and pin scripts of each level |
+| `scripts/` | the flow's placement checks and the target checks |
+| `signoff/` | sign-off configuration of each level, with the locked limits |
+| `doc/` | specification, port and register contract, review table, integration notes |
+| `runs/` | run table, run records and layout pictures |
+
+## Tools
+
+The project needs the machine's `signoff` command (the sign-off of this
+project), Yosys with its built-in `read_slang`, OpenROAD with
+OpenROAD-flow-scripts at `$FLOW_HOME` and its ASAP7 platform, Verilator,
+Icarus Verilog, KLayout and Python 3. `.ci/run` installs the Debian
+packages it uses and fails if one of these tools is missing.
+
+## Commands
+
+| Command | What it does |
+|---|---|
+| `make ci` | the test command: `signoff` lock, design, bench and mutants at both levels, the four-state reset check, `rbu_slice` through global placement with its checks, `signoff --early` on both levels, and the floorplan check |
+| `make bench` | the bench at both levels through `signoff` |
+| `make model` | the reference model and its record (outside CI) |
+| `make place` | synthesis, floorplan and placement of both levels |
+| `make targets` | the project's checks of the targets that `signoff` does not measure |
+| `make xprop` | the four-state reset check |
+
+`build/` holds every result and may be a link to a folder elsewhere.
