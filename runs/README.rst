@@ -17,10 +17,20 @@ Record                            Level      Stage reached        Cells    WNS (
 ``rbu_slice_place_1``             slice      detailed placement   19,882   +55.1     0         -0.4      0.10      -      3,282
 ``rbu_slice_place_2``             slice      detailed placement   19,987   +75.2     0         -0.4      0.10      -      3,293
 ``rbu_slice_place_3``             slice      detailed placement   20,000   +73.2     0         -0.5      0.10      -      3,295
+``rbu_slice_place_4``             slice      detailed placement   19,895   +91.9     0         -0.5      0.10      -      3,286
+``rbu_slice_place_5``             slice      detailed placement   19,895   +92.0     0         -0.3      0.10      -      3,286
+``rbu_top_place_1``               top        resizing             38,367   -17.9     -134.7    +0.8      0.10      -      6,267
+``rbu_top_place_2``               top        detailed placement   38,721   -8.4      -21.4     +0.8      0.10      -      6,293
+``rbu_top_place_3``               top        detailed placement   38,479   -19.4     -94.6     +0.9      0.10      -      6,297
+``rbu_top_place_4``               top        detailed placement   38,586   +2.0      0         +0.9      0.10      -      6,312
 ================================  =========  ===================  =======  ========  ========  ========  ========  =====  ==========
 
-Area is standard-cell area without the SRAMs. Overflow is the global
-placer's final density overflow.
+Area is standard-cell area without the SRAMs or slices. Overflow is the
+global placer's final density overflow. No run has been routed yet, so no
+DRC count exists. The top's runs rest on slice views from a placement
+without a clock tree, and top run 4's views have that tree path zeroed
+(record ``rbu_top_place_4``), which makes its slice output paths the first
+ones timed in effect.
 
 2 Other records
 ===============
@@ -32,4 +42,5 @@ Record                 Content
 =====================  ==============================================================
 ``model``              reference model: queue depths and ``rays_per_cycle`` by ``BINS``
 ``sizing``             slice cell counts at ``BINS`` = 8, 16 and 32, and the choice
+``lane_choice``        header latency missed behind a held port, and the lane fix
 =====================  ==============================================================
