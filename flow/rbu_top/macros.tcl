@@ -15,10 +15,14 @@ set top_height   [expr {double([$die yMax]) / $dbu}]
 set channel 12.0
 set margin 2.16
 
+# place_macro moves each slice to the nearest point of its pin grid, up
+# to 0.1 um either way, so each column aims 0.1 um short of a 12 um channel
+set west_edge [expr {$margin - $channel}]
 for {set column 0} {$column < 4} {incr column} {
-  set x [expr {$margin + $column * ($slice_width + $channel)}]
+  set x [expr {$column == 0 ? $margin : $west_edge + $channel - 0.1}]
   place_macro -macro_name u_slice_$column -orientation R0 \
     -location [list $x [expr {$top_height - $margin - $slice_height}]]
   place_macro -macro_name u_slice_[expr {$column + 4}] -orientation MX \
     -location [list $x $margin]
+  set west_edge [expr {double([[[$block findInst u_slice_$column] getBBox] xMax]) / $dbu}]
 }
