@@ -23,6 +23,7 @@ Record                            Level      Stage reached        Cells    WNS (
 ``rbu_top_place_2``               top        detailed placement   38,721   -8.4      -21.4     +0.8      0.10      -      6,293
 ``rbu_top_place_3``               top        detailed placement   38,479   -19.4     -94.6     +0.9      0.10      -      6,297
 ``rbu_top_place_4``               top        detailed placement   38,586   +2.0      0         +0.9      0.10      -      6,312
+``rbu_top_place_5``               top        detailed placement   38,317   -1.2      -4.0      +1.4      0.10      -      6,290
 ================================  =========  ===================  =======  ========  ========  ========  ========  =====  ==========
 
 Area is standard-cell area without the SRAMs or slices. Overflow is the

@@ -24,13 +24,13 @@ a placement without a clock tree, so they are estimates.
 
 | Target | Limit | Measured | Run | Commit |
 |---|---|---|---|---|
-| Core clock, slice, placed WNS at SS | 888.88 ps (-44 ps at placement) | +92.0 ps | `runs/rbu_slice_place_5.rst` | see `git log runs/` |
-| Core clock, top, placed WNS at SS | 888.88 ps (-44 ps at placement) | +2.0 ps | `runs/rbu_top_place_4.rst` | see `git log runs/` |
-| Register clock | 5 ns | timed with the top, no miss | `runs/rbu_top_place_4.rst` | see `git log runs/` |
+| Core clock, slice, placed WNS at SS | 888.88 ps (-44 ps at placement) | +92.0 ps | `runs/rbu_slice_place_5.rst` | f400a29 |
+| Core clock, top, placed WNS at SS | 888.88 ps (-44 ps at placement) | +2.0 ps (own variant), -1.2 ps (base) | `runs/rbu_top_place_4.rst`, `runs/rbu_top_place_5.rst` | f400a29, a83d99f |
+| Register clock | 5 ns | timed with the top, no miss | `runs/rbu_top_place_4.rst` | f400a29 |
 | Clock insertion and skew | 590 ps, 350 ps in a slice, 100 ps | not measured (no clock tree) | | |
 | SLVT share | at most 25% | slice 16.3%, top 14.5% | `make targets-slvt` on the placed databases | 9ff454e |
-| Partition utilization | 53% | 50.7% before the clock tree | `runs/rbu_slice_place_5.rst` | see `git log runs/` |
-| Channel width | at most 12 um | 12.024 um, open | `make targets-channels` on top run 4 | 9ff454e |
+| Partition utilization | 53% | 50.7% before the clock tree | `runs/rbu_slice_place_5.rst` | f400a29 |
+| Channel width | at most 12 um | 11.880 um at the top floorplan (12.024 um in placement runs 4 and 5, before the fix) | `make targets-channels` on `2_floorplan.odb` | a83d99f |
 | Flops behind clock gates | at least 92% | 99.2% flat (slice alone 91.4%) | `make targets-gating` on the placed databases | b7a9d62 |
 | SRAM enabled only with an access | none | held by the RTL assertion in every bench run | `make bench` | 9ff454e |
 | Header latency | 9 cycles | 7 cycles | bench `test=directed` and others | 9ff454e |
