@@ -71,6 +71,8 @@ FLOW_VIEWS_rbu_top := $(SLICE_VIEWS)/rbu_slice.lef $(SLICE_VIEWS)/rbu_slice_slow
 FLOW_VIEW_STEP_rbu_top := slice-views
 # The slice's GDS is read only by the top's GDS merge
 FLOW_FINAL_INPUTS_rbu_top := $(SLICE_VIEWS)/6_final.gds
+# The top's pin helpers, read by its pin and chain scripts
+FLOW_PLACE_INPUTS_rbu_top := flow/rbu_top/edge_pins.tcl
 
 define flow_block
 $(call flow_stamps,$(1))/synth.sum: $(FLOW_RTL_$(1)) FORCE
@@ -81,10 +83,10 @@ $(call flow_stamps,$(1))/views.sum: $(call flow_stamps,$(1))/synth.sum $(FLOW_VI
 	$$(call flow_sum,views,$$< $$(FLOW_VIEWS_$(1)))
 
 $(call flow_stamps,$(1))/floorplan.sum: $(call flow_stamps,$(1))/views.sum FORCE
-	$$(call flow_sum,floorplan,$$< flow/$(1)/floorplan.mk $$(wildcard $$(addprefix flow/$(1)/,floorplan.tcl macros.tcl channels.tcl pdn.tcl)) flow/lib/scan.tcl)
+	$$(call flow_sum,floorplan,$$< flow/$(1)/floorplan.mk $$(wildcard $$(addprefix flow/$(1)/,floorplan.tcl macros.tcl channels.tcl pdn.tcl route_layers.tcl)) flow/lib/scan.tcl)
 
 $(call flow_stamps,$(1))/place.sum: $(call flow_stamps,$(1))/floorplan.sum FORCE
-	$$(call flow_sum,place,$$< flow/$(1)/place.mk flow/$(1)/pins.tcl $$(wildcard flow/$(1)/chains.tcl) flow/lib/supplies.tcl flow/lib/test_free.tcl flow/lib/legalized.tcl flow/lib/port_buffers.tcl)
+	$$(call flow_sum,place,$$< flow/$(1)/place.mk flow/$(1)/pins.tcl $$(wildcard flow/$(1)/chains.tcl) flow/lib/supplies.tcl flow/lib/test_free.tcl flow/lib/legalized.tcl flow/lib/port_buffers.tcl $$(FLOW_PLACE_INPUTS_$(1)))
 
 $(call flow_stamps,$(1))/cts.sum: $(call flow_stamps,$(1))/place.sum FORCE
 	$$(call flow_sum,cts,$$< flow/$(1)/clock.mk flow/lib/clock_tree.tcl flow/lib/clock_repair.tcl $$(wildcard flow/$(1)/clock*.tcl))

@@ -9,3 +9,5 @@ export MACRO_ROWS_HALO_X   = 0
 export MACRO_ROWS_HALO_Y   = 0
 export MIN_ROUTING_LAYER   = M2
 export MAX_ROUTING_LAYER   = M7
+# Global routing layers, read by the placer's routability estimate too
+export FASTROUTE_TCL       = $(BLOCK_DIR)/route_layers.tcl

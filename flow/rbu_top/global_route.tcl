@@ -2,13 +2,8 @@
 # global_route.tcl - rbu_top layer range for global routing
 # ============================================================================
 
-# The global router blocks the top routing layer over any macro that is
-# obstructed on the layer below it. The slices are obstructed up to M6, so
-# with M7 as the top layer every slice blocked M7 too, the only layer that
-# crosses them. M8 is named as the top layer with no capacity, which keeps
-# M7 open over the slices and no signal on M8.
-set_routing_layers -signal M2-M8 -clock M2-M8
-set_global_routing_layer_adjustment M8 1.0
+# The layer range of the floorplan, again for the stage's own routes
+source $::env(PROJECT)/flow/rbu_top/route_layers.tcl
 
 # The stage's later incremental routes stop on any overflow that is left,
 # which detailed routing can still clear, so every route allows it
@@ -18,4 +13,20 @@ proc global_route {args} {
     lappend args -allow_congestion
   }
   flow_global_route {*}$args
+}
+
+# An incremental route that ends with overflow leaves the block without
+# global routes, and the stage's next parasitic estimate then stops
+# (EST-0005, record rbu_top_route_4). The whole block is then routed again,
+# allowing the overflow, before the estimate.
+rename estimate_parasitics flow_estimate_parasitics
+proc estimate_parasitics {args} {
+  if {[catch {flow_estimate_parasitics {*}$args} message]} {
+    if {"-global_routing" ni $args || ![string match *EST-0005* $message]} {
+      error $message
+    }
+    utl::warn FLW 929 "No global routes after an incremental route with overflow: routing the block again."
+    flow_global_route {*}$::env(GLOBAL_ROUTE_ARGS)
+    flow_estimate_parasitics {*}$args
+  }
 }

@@ -8,6 +8,12 @@ export PLACE_DENSITY         = 0.60
 # Cells tied to the north and south pins are placed over the slices and
 # legalized into the spine, up to a slice height away
 export DETAIL_PLACEMENT_ARGS = -max_displacement {500 400}
+# The placer's routability estimate (RUDY) counts every wire that crosses a
+# slice on M7 as congestion over the slice, which inflating cells cannot
+# relieve: with the L1 pins spread along the north edge it held at 1.10
+# through 22 rounds (record rbu_top_route_4). Global routing judges the
+# placement instead.
+export GPL_ROUTABILITY_DRIVEN = 0
 export PRE_GLOBAL_PLACE_TCL  = $(PROJECT)/flow/lib/test_free.tcl
 export PRE_RESIZE_TCL        = $(PROJECT)/flow/lib/test_free.tcl
 export POST_GLOBAL_PLACE_TCL = $(BLOCK_DIR)/chains.tcl

@@ -12,10 +12,10 @@ export ADDITIONAL_GDS        = $(SLICE_VIEWS)/6_final.gds
 export SKIP_REPORT_METRICS   = 1
 # Hold is repaired at the tree stage, to zero slack
 export HOLD_SLACK_MARGIN     = 0
-# Global routing ends with its overflow left to detailed routing, which is
-# cut off after 6 iterations, so that a first routed top and its reports
-# exist within a working session. The repairs at global route are left
-# out, since the tree stage has repaired hold.
+# Global routing ends with any overflow left to detailed routing, which is
+# cut off after 30 iterations, so that a routed top and its reports exist
+# within a working session even if some violations stay. The repairs at
+# global route are left out, since the tree stage has repaired hold.
 export GLOBAL_ROUTE_ARGS            = -congestion_iterations 10 -congestion_report_iter_step 5 -allow_congestion -verbose
 export SKIP_INCREMENTAL_REPAIR      = 1
-export DETAILED_ROUTE_END_ITERATION = 6
+export DETAILED_ROUTE_END_ITERATION = 30
