@@ -1,5 +1,8 @@
 include = "signoff/rbu_top.limits.toml"
 design = "designs/rbu_top.json"
+# The top reads eight slices flat, about 230,000 cells: every tool gets
+# four times its time-out
+patience = 4
 
 [files]
 synth = "build/flow/rbu_top/results/asap7/rbu_top/base/1_2_yosys.v"
