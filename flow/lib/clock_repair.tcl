@@ -123,6 +123,44 @@ if {[llength $::flow_macro_clocks] > 0 && [llength $leaves] == 0} {
 # its 50 ps hold time costs thousands of buffers on the data inputs. From
 # the root the SRAM is clocked early in the flops' spread (240 ps against
 # 227 to 307 ps at the slow corner) and keeps 170 ps of setup slack.
+# The buffer sits on the M5 supply straps nearest its pin, outside the
+# macros' 2 um halos. At the pin's own spot, at the end of a short row
+# between two SRAMs, its current ran 4 um along the thin M1 and M2 rails to
+# the next strap and dropped 4.4 mV (0.63%, record rbu_slice_route_1).
+proc strap_x_near {x y} {
+  set block [ord::get_db_block]
+  set dbu [$block getDbUnitsPerMicron]
+  set halo [expr {round(2.5 * $dbu)}]
+  set straps {}
+  foreach swire [[$block findNet VDD] getSWires] {
+    foreach wire [$swire getWires] {
+      if {![$wire isVia] && [[$wire getTechLayer] getName] eq "M5"
+          && [$wire yMin] <= $y && [$wire yMax] >= $y} {
+        lappend straps [expr {([$wire xMin] + [$wire xMax]) / 2}]
+      }
+    }
+  }
+  set best ""
+  foreach strap $straps {
+    set free 1
+    foreach inst [$block getInsts] {
+      set box [$inst getBBox]
+      if {[[$inst getMaster] isBlock] && $strap > [$box xMin] - $halo && $strap < [$box xMax] + $halo
+          && $y > [$box yMin] - $halo && $y < [$box yMax] + $halo} {
+        set free 0
+        break
+      }
+    }
+    if {$free && ($best eq "" || abs($strap - $x) < abs($best - $x))} {
+      set best $strap
+    }
+  }
+  if {$best eq ""} {
+    utl::error FLW 928 "No M5 supply strap beside the SRAM clock pin at $x $y."
+  }
+  return $best
+}
+
 set db [ord::get_db]
 set block [ord::get_db_block]
 set index 0
@@ -153,7 +191,8 @@ foreach entry $::flow_macro_clocks {
   [$buffer findITerm A] connect $feed
   [$buffer findITerm Y] connect $net
   $pin connect $net
-  $buffer setLocation [expr {max($x - [[$buffer getMaster] getWidth], [[$block getCoreArea] xMin])}] $y
+  set strap [strap_x_near $x $y]
+  $buffer setLocation [expr {max($strap - [[$buffer getMaster] getWidth] / 2, [[$block getCoreArea] xMin])}] $y
   $buffer setPlacementStatus PLACED
   utl::info FLW 915 [format "[[$pin getInst] getName] clocked from %s by flow_sram_clock_buffer_$index." [$feed getName]]
   incr index
