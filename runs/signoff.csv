@@ -51,15 +51,15 @@ rbu_slice,bench_workload_rays_in_per_cycle,1.733
 rbu_slice,bench_workload_sram_enable_fraction,0.42
 rbu_slice,bench_workload_sram_enable_fraction_max,0.446
 rbu_slice,bench_workload_start_ns,1336.9
-rbu_slice,cell_area_um2,3635.68
+rbu_slice,cell_area_um2,3895.5
 rbu_slice,core_area_um2,12125
 rbu_slice,die_area_um2,12366.2
 rbu_slice,excepted_endpoints,0
 rbu_slice,exceptions,4
-rbu_slice,hold_slack_ns,-0.005117
+rbu_slice,hold_slack_ns,0.003575
 rbu_slice,period_ns,0.88888
-rbu_slice,power_mw,15.2413
-rbu_slice,setup_slack_ns,0.006967
+rbu_slice,power_mw,15.3023
+rbu_slice,setup_slack_ns,-0.007226
 rbu_slice,synth_cells,19562
 rbu_slice,timed_endpoints,22910
-rbu_slice,wire_length_um,162830
+rbu_slice,wire_length_um,172356
