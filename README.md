@@ -8,7 +8,7 @@ bin as one packet (two header beats, then the rays) on one of two 256-bit
 output ports. The top level `rbu_top` holds eight copies of the hardened
 partition `rbu_slice`, each with four `fakeram_256x64` SRAMs.
 
-![rbu_slice routed](runs/rbu_slice_route_1.png)
+![rbu_slice routed](runs/rbu_slice_route_2.png)
 
 The picture is the routed `rbu_slice` (grey: its four SRAMs, blue flops,
 green logic, orange buffers and the M6 straps). The design is not signed
@@ -31,26 +31,26 @@ or a failing test, recorded in `runs/`.
 The table gives each target of the specification against the measured
 figure, with the run that made it and the commit at which it was made.
 Slice figures come from its full `signoff` run on the routed layout
-(record `rbu_slice_route_1`). SRAM figures rest on the typical-only
+(record `rbu_slice_route_2`, and `rbu_slice_route_1` where named). SRAM figures rest on the typical-only
 `fakeram_256x64` views, so they are estimates.
 
 | Target | Limit | Measured | Run | Commit |
 |---|---|---|---|---|
-| Core clock, slice, routed, SS | 888.88 ps | WNS +7.0 ps, hold -5.1 ps at FF (open) | `runs/rbu_slice_route_1.rst` | 2adcf35 |
+| Core clock, slice, routed, SS | 888.88 ps | WNS -7.2 ps at one endpoint (open), hold +3.6 ps at FF | `runs/rbu_slice_route_2.rst` | e5bbf8d |
 | Core clock, top | 888.88 ps | not routed; after the clock tree -542.7 ps at the scan output `scan_out[38]` in the functional mode, TNS -6,965 ps, hold met (estimates) | `runs/rbu_top_route_2.rst` | 4b29878 |
 | Register clock | 5 ns | no miss in the tree stage's repair (estimate) | `runs/rbu_top_route_2.rst` | 4b29878 |
-| Clock insertion, slice | 350 ps | 241 ps mean, 291 ps latest (SS) | `runs/rbu_slice_route_1.rst`, `make flat-sta-slice` | 2adcf35 |
+| Clock insertion, slice | 350 ps | 242 ps mean (SS); route 1: 241 ps mean, 291 ps latest | `runs/rbu_slice_route_2.rst`, `make flat-sta-slice` on route 1 | e5bbf8d, 2adcf35 |
 | Clock insertion, top | 590 ps | top registers 572.9 ps mean and up to about 690 ps after the tree (SS, placed estimate, open) | `runs/rbu_top_clock_1.rst`, `runs/rbu_top_route_2.rst` | 4b29878 |
-| Clock skew | 100 ps | slice 54 ps; top's own registers about 200 ps after the tree (open) | `runs/rbu_slice_route_1.rst`, `runs/rbu_top_clock_1.rst` | 2adcf35, 4b29878 |
+| Clock skew | 100 ps | slice 53 ps; top's own registers about 200 ps after the tree (open) | `runs/rbu_slice_route_2.rst`, `runs/rbu_top_clock_1.rst` | e5bbf8d, 4b29878 |
 | SLVT share | at most 25% | slice 15.1% routed, top 13.8% after the tree | `make targets-slvt` | 4b29878 |
-| Partition utilization | 53% | 53.6% routed | `make targets-utilization` | 2adcf35 |
+| Partition utilization | 53% | 55.7% routed (3,802 hold buffers of the 10 ps hold margin); route 1: 53.6% | `runs/rbu_slice_route_2.rst` | e5bbf8d |
 | Channel width | at most 12 um | 11.880 um | `make targets-channels` on `2_floorplan.odb` | a83d99f |
 | Flops behind clock gates | at least 92% | 99.2% flat, top's own 96.0%, slice alone 91.4% (open) | `make targets-gating` on the routed slice and the top after its tree | 4b29878 |
 | SRAM enabled only with an access | none | held by the RTL assertion in every bench run | `make targets-bench` | 2adcf35 |
 | Header latency | 9 cycles | 7 cycles over 1,216 headers | `make targets-bench` | 2adcf35 |
 | Throughput `rays_per_cycle` | 2.0 | 1.624, bounded by 1.78 (open) | bench `test=workload +seed=1` in the slice's signoff run | 2adcf35 |
 | Idle and quarter-rate power | 15% and 40% of full load | not measured (no routed top netlist); slice at full load 15.24 mW | signoff `power` of the slice | 2adcf35 |
-| Static IR drop | 3% per rail (0.5% slice, 1.4% top) | slice 0.63% VDD, 0.61% VSS (open); top not measured | signoff `ir` of the slice | 2adcf35 |
+| Static IR drop | 3% per rail (0.5% slice, 1.4% top) | slice 0.25% VDD, 0.28% VSS; top not measured | signoff `ir` of the slice, `runs/rbu_slice_route_2.rst` | e5bbf8d |
 | Mutants | 26 of 30, 14 of 20 | top 28 and 18, slice 29 and 18 | `signoff ... --only mutants` | 9ff454e |
 | Coverage | 90% lines and branches | top 99.8% and 99.6%, slice 99.6% and 99.6% | `signoff ... --only coverage`, now in CI | 7dffd2e |
 
