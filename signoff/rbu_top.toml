@@ -40,6 +40,37 @@ ports = ["scan_out*"]
 stage = "layout"
 reason = "scan flops, chains and the clock gates' test enable are added to the placed design"
 
+# Crossings between clk and clk_reg (Erica-RBU Specification, section 2.8)
+# and the two reset synchronizers (Erica-RBU Ports, Registers and Timing)
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_reg_block.set_req", "u_core_regs.set_ack", "u_reg_block.snap_req", "u_core_regs.snap_ack"]
+reason = "request and acknowledge of the two four-phase handshakes, each through a two-stage synchronizer"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_reg_block.send_base", "u_reg_block.send_age"]
+to = ["u_core_regs.base", "u_core_regs.age_limit"]
+reason = "the committed set, held stable while the request is high and copied in one clk cycle on the synchronized request"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_core_regs.snap_counts"]
+to = ["u_reg_block.counts"]
+reason = "snapshot data registers, held still from the copy until the next request and read on the synchronized acknowledge"
+
+[[crossing]]
+scheme = "reset"
+from = ["rst_n"]
+to = ["u_reset_tree.u_sync.stage1"]
+reason = "core reset pin, asynchronous assertion and synchronized release on clk"
+
+[[crossing]]
+scheme = "reset"
+from = ["rst_reg_n"]
+to = ["u_reg_reset_sync.stage1"]
+reason = "register reset pin, asynchronous assertion and synchronized release on clk_reg"
+
 [[macro]]
 name = "fakeram_256x64"
 
@@ -49,22 +80,24 @@ lef = "build/flow/rbu_slice/results/asap7/rbu_slice/base/rbu_slice.lef"
 gds = "build/flow/rbu_slice/results/asap7/rbu_slice/base/6_final.gds"
 lib = { slow = "build/flow/rbu_slice/results/asap7/rbu_slice/base/rbu_slice_slow.lib", typical = "build/flow/rbu_slice/results/asap7/rbu_slice/base/rbu_slice_typical.lib", fast = "build/flow/rbu_slice/results/asap7/rbu_slice/base/rbu_slice_fast.lib" }
 
-# Bumps at 50 um pitch for each rail, one source point each on the M9 strap
-# under it. The VSS bumps sit 25 um east of the VDD ones.
+# Bumps at 50 um pitch for each rail, one source point each on the centre
+# line of the M9 strap under it (VDD straps at x = 9.56 to 11.16 um, VSS at
+# 6.36 to 7.96 um, both every 25 um). The VSS bumps sit on the VSS strap
+# 21.8 um east of each VDD bump.
 [power]
 sources.VDD = [
-  ["M9", 8.2, 12.5], ["M9", 58.2, 12.5], ["M9", 108.2, 12.5], ["M9", 158.2, 12.5], ["M9", 208.2, 12.5], ["M9", 258.2, 12.5], ["M9", 308.2, 12.5], ["M9", 358.2, 12.5], ["M9", 408.2, 12.5], ["M9", 458.2, 12.5], ["M9", 508.2, 12.5],
-  ["M9", 8.2, 62.5], ["M9", 58.2, 62.5], ["M9", 108.2, 62.5], ["M9", 158.2, 62.5], ["M9", 208.2, 62.5], ["M9", 258.2, 62.5], ["M9", 308.2, 62.5], ["M9", 358.2, 62.5], ["M9", 408.2, 62.5], ["M9", 458.2, 62.5], ["M9", 508.2, 62.5],
-  ["M9", 8.2, 112.5], ["M9", 58.2, 112.5], ["M9", 108.2, 112.5], ["M9", 158.2, 112.5], ["M9", 208.2, 112.5], ["M9", 258.2, 112.5], ["M9", 308.2, 112.5], ["M9", 358.2, 112.5], ["M9", 408.2, 112.5], ["M9", 458.2, 112.5], ["M9", 508.2, 112.5],
-  ["M9", 8.2, 162.5], ["M9", 58.2, 162.5], ["M9", 108.2, 162.5], ["M9", 158.2, 162.5], ["M9", 208.2, 162.5], ["M9", 258.2, 162.5], ["M9", 308.2, 162.5], ["M9", 358.2, 162.5], ["M9", 408.2, 162.5], ["M9", 458.2, 162.5], ["M9", 508.2, 162.5],
-  ["M9", 8.2, 212.5], ["M9", 58.2, 212.5], ["M9", 108.2, 212.5], ["M9", 158.2, 212.5], ["M9", 208.2, 212.5], ["M9", 258.2, 212.5], ["M9", 308.2, 212.5], ["M9", 358.2, 212.5], ["M9", 408.2, 212.5], ["M9", 458.2, 212.5], ["M9", 508.2, 212.5],
-  ["M9", 8.2, 262.5], ["M9", 58.2, 262.5], ["M9", 108.2, 262.5], ["M9", 158.2, 262.5], ["M9", 208.2, 262.5], ["M9", 258.2, 262.5], ["M9", 308.2, 262.5], ["M9", 358.2, 262.5], ["M9", 408.2, 262.5], ["M9", 458.2, 262.5], ["M9", 508.2, 262.5],
+  ["M9", 10.36, 12.5], ["M9", 60.36, 12.5], ["M9", 110.36, 12.5], ["M9", 160.36, 12.5], ["M9", 210.36, 12.5], ["M9", 260.36, 12.5], ["M9", 310.36, 12.5], ["M9", 360.36, 12.5], ["M9", 410.36, 12.5], ["M9", 460.36, 12.5], ["M9", 510.36, 12.5],
+  ["M9", 10.36, 62.5], ["M9", 60.36, 62.5], ["M9", 110.36, 62.5], ["M9", 160.36, 62.5], ["M9", 210.36, 62.5], ["M9", 260.36, 62.5], ["M9", 310.36, 62.5], ["M9", 360.36, 62.5], ["M9", 410.36, 62.5], ["M9", 460.36, 62.5], ["M9", 510.36, 62.5],
+  ["M9", 10.36, 112.5], ["M9", 60.36, 112.5], ["M9", 110.36, 112.5], ["M9", 160.36, 112.5], ["M9", 210.36, 112.5], ["M9", 260.36, 112.5], ["M9", 310.36, 112.5], ["M9", 360.36, 112.5], ["M9", 410.36, 112.5], ["M9", 460.36, 112.5], ["M9", 510.36, 112.5],
+  ["M9", 10.36, 162.5], ["M9", 60.36, 162.5], ["M9", 110.36, 162.5], ["M9", 160.36, 162.5], ["M9", 210.36, 162.5], ["M9", 260.36, 162.5], ["M9", 310.36, 162.5], ["M9", 360.36, 162.5], ["M9", 410.36, 162.5], ["M9", 460.36, 162.5], ["M9", 510.36, 162.5],
+  ["M9", 10.36, 212.5], ["M9", 60.36, 212.5], ["M9", 110.36, 212.5], ["M9", 160.36, 212.5], ["M9", 210.36, 212.5], ["M9", 260.36, 212.5], ["M9", 310.36, 212.5], ["M9", 360.36, 212.5], ["M9", 410.36, 212.5], ["M9", 460.36, 212.5], ["M9", 510.36, 212.5],
+  ["M9", 10.36, 262.5], ["M9", 60.36, 262.5], ["M9", 110.36, 262.5], ["M9", 160.36, 262.5], ["M9", 210.36, 262.5], ["M9", 260.36, 262.5], ["M9", 310.36, 262.5], ["M9", 360.36, 262.5], ["M9", 410.36, 262.5], ["M9", 460.36, 262.5], ["M9", 510.36, 262.5],
 ]
 sources.VSS = [
-  ["M9", 30.0, 12.5], ["M9", 80.0, 12.5], ["M9", 130.0, 12.5], ["M9", 180.0, 12.5], ["M9", 230.0, 12.5], ["M9", 280.0, 12.5], ["M9", 330.0, 12.5], ["M9", 380.0, 12.5], ["M9", 430.0, 12.5], ["M9", 480.0, 12.5], ["M9", 530.0, 12.5],
-  ["M9", 30.0, 62.5], ["M9", 80.0, 62.5], ["M9", 130.0, 62.5], ["M9", 180.0, 62.5], ["M9", 230.0, 62.5], ["M9", 280.0, 62.5], ["M9", 330.0, 62.5], ["M9", 380.0, 62.5], ["M9", 430.0, 62.5], ["M9", 480.0, 62.5], ["M9", 530.0, 62.5],
-  ["M9", 30.0, 112.5], ["M9", 80.0, 112.5], ["M9", 130.0, 112.5], ["M9", 180.0, 112.5], ["M9", 230.0, 112.5], ["M9", 280.0, 112.5], ["M9", 330.0, 112.5], ["M9", 380.0, 112.5], ["M9", 430.0, 112.5], ["M9", 480.0, 112.5], ["M9", 530.0, 112.5],
-  ["M9", 30.0, 162.5], ["M9", 80.0, 162.5], ["M9", 130.0, 162.5], ["M9", 180.0, 162.5], ["M9", 230.0, 162.5], ["M9", 280.0, 162.5], ["M9", 330.0, 162.5], ["M9", 380.0, 162.5], ["M9", 430.0, 162.5], ["M9", 480.0, 162.5], ["M9", 530.0, 162.5],
-  ["M9", 30.0, 212.5], ["M9", 80.0, 212.5], ["M9", 130.0, 212.5], ["M9", 180.0, 212.5], ["M9", 230.0, 212.5], ["M9", 280.0, 212.5], ["M9", 330.0, 212.5], ["M9", 380.0, 212.5], ["M9", 430.0, 212.5], ["M9", 480.0, 212.5], ["M9", 530.0, 212.5],
-  ["M9", 30.0, 262.5], ["M9", 80.0, 262.5], ["M9", 130.0, 262.5], ["M9", 180.0, 262.5], ["M9", 230.0, 262.5], ["M9", 280.0, 262.5], ["M9", 330.0, 262.5], ["M9", 380.0, 262.5], ["M9", 430.0, 262.5], ["M9", 480.0, 262.5], ["M9", 530.0, 262.5],
+  ["M9", 32.16, 12.5], ["M9", 82.16, 12.5], ["M9", 132.16, 12.5], ["M9", 182.16, 12.5], ["M9", 232.16, 12.5], ["M9", 282.16, 12.5], ["M9", 332.16, 12.5], ["M9", 382.16, 12.5], ["M9", 432.16, 12.5], ["M9", 482.16, 12.5], ["M9", 532.16, 12.5],
+  ["M9", 32.16, 62.5], ["M9", 82.16, 62.5], ["M9", 132.16, 62.5], ["M9", 182.16, 62.5], ["M9", 232.16, 62.5], ["M9", 282.16, 62.5], ["M9", 332.16, 62.5], ["M9", 382.16, 62.5], ["M9", 432.16, 62.5], ["M9", 482.16, 62.5], ["M9", 532.16, 62.5],
+  ["M9", 32.16, 112.5], ["M9", 82.16, 112.5], ["M9", 132.16, 112.5], ["M9", 182.16, 112.5], ["M9", 232.16, 112.5], ["M9", 282.16, 112.5], ["M9", 332.16, 112.5], ["M9", 382.16, 112.5], ["M9", 432.16, 112.5], ["M9", 482.16, 112.5], ["M9", 532.16, 112.5],
+  ["M9", 32.16, 162.5], ["M9", 82.16, 162.5], ["M9", 132.16, 162.5], ["M9", 182.16, 162.5], ["M9", 232.16, 162.5], ["M9", 282.16, 162.5], ["M9", 332.16, 162.5], ["M9", 382.16, 162.5], ["M9", 432.16, 162.5], ["M9", 482.16, 162.5], ["M9", 532.16, 162.5],
+  ["M9", 32.16, 212.5], ["M9", 82.16, 212.5], ["M9", 132.16, 212.5], ["M9", 182.16, 212.5], ["M9", 232.16, 212.5], ["M9", 282.16, 212.5], ["M9", 332.16, 212.5], ["M9", 382.16, 212.5], ["M9", 432.16, 212.5], ["M9", 482.16, 212.5], ["M9", 532.16, 212.5],
+  ["M9", 32.16, 262.5], ["M9", 82.16, 262.5], ["M9", 132.16, 262.5], ["M9", 182.16, 262.5], ["M9", 232.16, 262.5], ["M9", 282.16, 262.5], ["M9", 332.16, 262.5], ["M9", 382.16, 262.5], ["M9", 432.16, 262.5], ["M9", 482.16, 262.5], ["M9", 532.16, 262.5],
 ]
