@@ -40,6 +40,18 @@ ports = ["scan_out*"]
 stage = "layout"
 reason = "scan flops, chains and the clock gates' test enable are added to the placed design"
 
+# Inputs that the interface leaves unused (Erica-RBU Ports, Registers and
+# Timing, sections 3.4 and 3.5)
+[[allow]]
+what = "unread_input"
+names = ["l1_rsp_data[448]", "l1_rsp_data[449]", "l1_rsp_data[450]", "l1_rsp_data[451]", "l1_rsp_data[452]", "l1_rsp_data[453]", "l1_rsp_data[454]", "l1_rsp_data[455]", "l1_rsp_data[456]", "l1_rsp_data[457]", "l1_rsp_data[458]", "l1_rsp_data[459]", "l1_rsp_data[460]", "l1_rsp_data[461]", "l1_rsp_data[462]", "l1_rsp_data[463]", "l1_rsp_data[464]", "l1_rsp_data[465]", "l1_rsp_data[466]", "l1_rsp_data[467]", "l1_rsp_data[468]", "l1_rsp_data[469]", "l1_rsp_data[470]", "l1_rsp_data[471]", "l1_rsp_data[472]", "l1_rsp_data[473]", "l1_rsp_data[474]", "l1_rsp_data[475]", "l1_rsp_data[476]", "l1_rsp_data[477]", "l1_rsp_data[478]", "l1_rsp_data[479]", "l1_rsp_data[480]", "l1_rsp_data[481]", "l1_rsp_data[482]", "l1_rsp_data[483]", "l1_rsp_data[484]", "l1_rsp_data[485]", "l1_rsp_data[486]", "l1_rsp_data[487]", "l1_rsp_data[488]", "l1_rsp_data[489]", "l1_rsp_data[490]", "l1_rsp_data[491]", "l1_rsp_data[492]", "l1_rsp_data[493]", "l1_rsp_data[494]", "l1_rsp_data[495]", "l1_rsp_data[496]", "l1_rsp_data[497]", "l1_rsp_data[498]", "l1_rsp_data[499]", "l1_rsp_data[500]", "l1_rsp_data[501]", "l1_rsp_data[502]", "l1_rsp_data[503]", "l1_rsp_data[504]", "l1_rsp_data[505]", "l1_rsp_data[506]", "l1_rsp_data[507]", "l1_rsp_data[508]", "l1_rsp_data[509]", "l1_rsp_data[510]", "l1_rsp_data[511]"]
+reason = "bits 511:448 of an L1 response are not used: the descriptor is 448 bits"
+
+[[allow]]
+what = "unread_input"
+names = ["reg_addr[0]", "reg_addr[1]"]
+reason = "byte address bits 1:0 are ignored: every register is 32 bits wide"
+
 # Crossings between clk and clk_reg (Erica-RBU Specification, section 2.8)
 # and the two reset synchronizers (Erica-RBU Ports, Registers and Timing)
 [[crossing]]
