@@ -29,6 +29,7 @@ Record                            Level      Stage reached        Cells    WNS (
 ``rbu_top_route_1``               top        global route         -        -110.9    -76,549   -         10,929    -      -
 ``rbu_top_route_2``               top        global route         49,149   -542.7    -6,965    +0.0      87,069    -      -
 ``rbu_top_route_3``               top        global route         49,149   -542.7    -6,965    +0.0      572       -      -
+``rbu_top_route_4``               top        GDS, signoff         51,790   -158.7    -8,821    -162.2    5         0      7,504
 ================================  =========  ===================  =======  ========  ========  ========  ========  =====  ==========
 
 Area is standard-cell area without the SRAMs or slices. Overflow is the
@@ -36,9 +37,9 @@ global placer's final density overflow for placement runs and the global
 router's overflow for routed runs. DRC is the router's violation count,
 and routed runs also passed the kit's DRC deck in signoff. Routed runs
 give the signoff figures: setup at SS and hold at FF with extracted
-parasitics. The top's route runs stopped in global routing, so their
-slack is the estimate after the clock tree and their overflow the global
-router's total. The top's runs rest on slice views from a placement
+parasitics. The top's route runs 1 to 3 stopped in global routing, so
+their slack is the estimate after the clock tree and their overflow the
+global router's total; run 4 is routed and its figures are signoff's. The top's runs rest on slice views from a placement
 without a clock tree, and top run 4's views have that tree path zeroed
 (record ``rbu_top_place_4``), which makes its slice output paths the first
 ones timed in effect.

@@ -12,15 +12,15 @@ partition `rbu_slice`, each with four `fakeram_256x64` SRAMs.
 
 The picture is the routed `rbu_slice` (grey: its four SRAMs, blue flops,
 green logic, orange buffers and the M6 straps). The design is not signed
-off. This is the first pass to GDS: the slice is routed and has a full
-`signoff` run, which leaves hold (5.1 ps at FF) and IR drop (0.63%
-against 0.5%) open. The top is placed and has its clock tree. Its global
-routing first overflowed by 87,069, because the router counted M7 as
-blocked over the slices (`runs/rbu_top_route_2.rst`); with M7 kept open
-the overflow fell to 572 (`runs/rbu_top_route_3.rst`). The top has no
-routed database, GDS or layout-level `signoff` run yet; its function
-checks pass (bench, coverage, mutants). Every miss stands in
-`signoff/pending` with its figure.
+off. Both levels are routed to GDS with no router violation and have a
+full `signoff` run in both modes. The slice (`runs/rbu_slice_route_2.rst`)
+misses only setup, by 7.2 ps on one path; hold, IR drop, DRC and LVS pass.
+The top (`runs/rbu_top_route_4.rst`, picture there) passes DRC, LVS,
+equivalence and gate-level simulation, and misses setup by 158.7 ps, hold
+by 162.2 ps at FF, the port skew, clock slew and signal slew limits, and
+the IR drop limit (1.92% against 1.4%). Most of its timing misses come from
+the L1 port register, whose clock branch reaches 1,009 ps at SS. Every
+miss stands in `signoff/pending` with its figure.
 
 The RTL is frozen at commit 9ff454e (Erica-RBU Specification, section
 9.1). An RTL change from here on needs a reason from a report, a review
@@ -37,20 +37,20 @@ Slice figures come from its full `signoff` run on the routed layout
 | Target | Limit | Measured | Run | Commit |
 |---|---|---|---|---|
 | Core clock, slice, routed, SS | 888.88 ps | WNS -7.2 ps at one endpoint (open), hold +3.6 ps at FF | `runs/rbu_slice_route_2.rst` | e5bbf8d |
-| Core clock, top | 888.88 ps | not routed; after the clock tree -542.7 ps at the scan output `scan_out[38]` in the functional mode, TNS -6,965 ps, hold met (estimates) | `runs/rbu_top_route_2.rst` | 4b29878 |
-| Register clock | 5 ns | no miss in the tree stage's repair (estimate) | `runs/rbu_top_route_2.rst` | 4b29878 |
+| Core clock, top, routed, SS | 888.88 ps | WNS -158.7 ps, 120 endpoints, TNS -8.8 ns; hold -162.2 ps at FF, 5,231 endpoints (open) | `runs/rbu_top_route_4.rst` | 546b0ae |
+| Register clock | 5 ns | not measured apart: the top's signoff run reports setup over both clocks, 120 endpoints missing, the worst on `clk` | `runs/rbu_top_route_4.rst` | 546b0ae |
 | Clock insertion, slice | 350 ps | 242 ps mean (SS); route 1: 241 ps mean, 291 ps latest | `runs/rbu_slice_route_2.rst`, `make flat-sta-slice` on route 1 | e5bbf8d, 2adcf35 |
-| Clock insertion, top | 590 ps | top registers 572.9 ps mean and up to about 690 ps after the tree (SS, placed estimate, open) | `runs/rbu_top_clock_1.rst`, `runs/rbu_top_route_2.rst` | 4b29878 |
-| Clock skew | 100 ps | slice 53 ps; top's own registers about 200 ps after the tree (open) | `runs/rbu_slice_route_2.rst`, `runs/rbu_top_clock_1.rst` | e5bbf8d, 4b29878 |
-| SLVT share | at most 25% | slice 15.1% routed, top 13.8% after the tree | `make targets-slvt` | 4b29878 |
-| Partition utilization | 53% | 55.7% routed (3,802 hold buffers of the 10 ps hold margin); route 1: 53.6% | `runs/rbu_slice_route_2.rst` | e5bbf8d |
-| Channel width | at most 12 um | 11.880 um | `make targets-channels` on `2_floorplan.odb` | a83d99f |
-| Flops behind clock gates | at least 92% | 99.2% flat, top's own 96.0%, slice alone 91.4% (open) | `make targets-gating` on the routed slice and the top after its tree | 4b29878 |
+| Clock insertion, top | 590 ps | 1,008.6 ps at the L1 port register, flat, SS (open) | `make flat-sta`, `runs/rbu_top_route_4.rst` | 546b0ae |
+| Clock skew | 100 ps | slice 53 ps; flat over both levels 476.6 ps at SS (open) | `runs/rbu_slice_route_2.rst`, `make flat-sta` | e5bbf8d, 546b0ae |
+| SLVT share | at most 25% | slice 13.1%, top 13.0%, both routed | `make targets-slvt` | e5bbf8d, 546b0ae |
+| Partition utilization | 53% | 55.7% routed, over the 2-point band (open); route 1: 53.6% | `make targets-utilization` | e5bbf8d |
+| Channel width | at most 12 um | 11.880 um, routed top | `make targets-channels` | 546b0ae |
+| Flops behind clock gates | at least 92% | 99.2% flat, top's own 96.0%, slice alone 91.4% (open) | `make targets-gating` on both routed levels | e5bbf8d, 546b0ae |
 | SRAM enabled only with an access | none | held by the RTL assertion in every bench run | `make targets-bench` | 2adcf35 |
 | Header latency | 9 cycles | 7 cycles over 1,216 headers | `make targets-bench` | 2adcf35 |
 | Throughput `rays_per_cycle` | 2.0 | 1.624, bounded by 1.78 (open) | bench `test=workload +seed=1` in the slice's signoff run | 2adcf35 |
-| Idle and quarter-rate power | 15% and 40% of full load | not measured (no routed top netlist); slice at full load 15.24 mW | signoff `power` of the slice | 2adcf35 |
-| Static IR drop | 3% per rail (0.5% slice, 1.4% top) | slice 0.25% VDD, 0.28% VSS; top not measured | signoff `ir` of the slice, `runs/rbu_slice_route_2.rst` | e5bbf8d |
+| Idle and quarter-rate power | 15% and 40% of full load | slice standard cells 0.083 mW idle and 3.103 mW at quarter rate against 5.279 mW at full load (1.6% and 58.8%, the quarter rate over its 40%); the top's runs had not ended when this table was written (open) | `make targets-power` | e5bbf8d |
+| Static IR drop | 3% per rail (0.5% slice, 1.4% top) | slice 0.25% VDD, 0.28% VSS; top 1.81% VDD, 1.92% VSS (open) | signoff `ir`, `runs/rbu_slice_route_2.rst`, `runs/rbu_top_route_4.rst` | e5bbf8d, d52b1f8 |
 | Mutants | 26 of 30, 14 of 20 | top 28 and 18, slice 29 and 18 | `signoff ... --only mutants` | 9ff454e |
 | Coverage | 90% lines and branches | top 99.8% and 99.6%, slice 99.6% and 99.6% | `signoff ... --only coverage`, now in CI | 7dffd2e |
 
