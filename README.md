@@ -31,7 +31,9 @@ or a failing test, recorded in `runs/`.
 The table gives each target of the specification against the measured
 figure, with the run that made it and the commit at which it was made.
 Slice figures come from its full `signoff` run on the routed layout
-(record `rbu_slice_route_2`, and `rbu_slice_route_1` where named). SRAM figures rest on the typical-only
+(record `rbu_slice_route_2`, and `rbu_slice_route_1` where named), top
+figures from its full `signoff` run and `make flat-sta` (record
+`rbu_top_route_4`). SRAM figures rest on the typical-only
 `fakeram_256x64` views, so they are estimates.
 
 | Target | Limit | Measured | Run | Commit |
@@ -99,6 +101,7 @@ packages it uses and fails if one of these tools is missing.
 | `make xprop` | the four-state reset check |
 
 A trial of `.ci/run` on a fresh clone with an empty HOME passed its six
-steps in 25.4 minutes at commit 1105888.
+steps in 22.6 minutes at commit d52b1f8; later commits change only the
+records, the README and the pending list.
 
 `build/` holds every result and may be a link to a folder elsewhere.
