@@ -51,8 +51,8 @@ figures from its full `signoff` run and `make flat-sta` (record
 | SRAM enabled only with an access | none | held by the RTL assertion in every bench run | `make targets-bench` | 2adcf35 |
 | Header latency | 9 cycles | 7 cycles over 1,216 headers | `make targets-bench` | 2adcf35 |
 | Throughput `rays_per_cycle` | 2.0 | 1.624, bounded by 1.78 (open) | bench `test=workload +seed=1` in the slice's signoff run | 2adcf35 |
-| Idle and quarter-rate power | 15% and 40% of full load | slice standard cells 0.083 mW idle and 3.103 mW at quarter rate against 5.279 mW at full load (1.6% and 58.8%, the quarter rate over its 40%); the top's runs had not ended when this table was written (open) | `make targets-power` | e5bbf8d |
-| Static IR drop | 3% per rail (0.5% slice, 1.4% top) | slice 0.25% VDD, 0.28% VSS; top 1.81% VDD, 1.92% VSS (open) | signoff `ir`, `runs/rbu_slice_route_2.rst`, `runs/rbu_top_route_4.rst` | e5bbf8d, d52b1f8 |
+| Idle and quarter-rate power | 15% and 40% of full load | both levels' standard cells, flat: idle 9.8%, quarter rate 55.5% (open); slice alone 1.6% and 58.8% | `make targets-power` | e5bbf8d, 546b0ae |
+| Static IR drop | 3% per rail (0.5% slice, 1.4% top) | slice 0.25% VDD, 0.28% VSS; top 1.81% VDD, 1.92% VSS; summed and scaled by 1.539: 3.18% VDD, 3.39% VSS (open) | signoff `ir`, `make targets-ir`, `runs/rbu_top_route_4.rst` | e5bbf8d, d52b1f8 |
 | Mutants | 26 of 30, 14 of 20 | top 28 and 18, slice 29 and 18 | `signoff ... --only mutants` | 9ff454e |
 | Coverage | 90% lines and branches | top 99.8% and 99.6%, slice 99.6% and 99.6% | `signoff ... --only coverage`, now in CI | 7dffd2e |
 
