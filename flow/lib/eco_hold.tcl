@@ -137,11 +137,57 @@ global_route -end_incremental -allow_congestion \
 # Read back from the database, the pin vias of the clock nets broke their
 # non-default rule (double spacing) against the rails, 306 times in
 # rbu_slice, and the router did not clear them in three passes. The rule
-# is taken off, and the wires already routed keep their spacing.
-foreach net [$block getNets] {
-  if {[$net getNonDefaultRule] ne "NULL"} {
-    $net setNonDefaultRule NULL
+# is taken off for a route of the changed nets only, and the wires already
+# routed keep their spacing. A route of every net keeps the rules, as the
+# route stage does.
+set stripped_rules [dict create]
+proc eco_strip_rules {} {
+  global stripped_rules
+  foreach net [[ord::get_db_block] getNets] {
+    if {[$net getNonDefaultRule] ne "NULL"} {
+      dict set stripped_rules [$net getName] [list $net [$net getNonDefaultRule]]
+      $net setNonDefaultRule NULL
+    }
   }
+}
+proc eco_restore_rules {} {
+  global stripped_rules
+  dict for {name entry} $stripped_rules {
+    [lindex $entry 0] setNonDefaultRule [lindex $entry 1]
+  }
+}
+
+# Every signal and clock net loses its wire, to be routed from its guide
+# as in the route stage
+proc eco_destroy_all_wires {} {
+  set count 0
+  foreach net [[ord::get_db_block] getNets] {
+    if {[$net getSigType] in {POWER GROUND}} {
+      continue
+    }
+    set wire [$net getWire]
+    if {$wire ne "NULL"} {
+      odb::dbWire_destroy $wire
+      incr count
+    }
+  }
+  return $count
+}
+
+# FLOW_ECO_HOLD_REROUTE: "nets" routes only the nets whose pins changed;
+# "all" routes every net again from its guide. On the top the route of the
+# changed nets stopped on a pin without an access point (DRT-1231) on a
+# net that the ECO had not touched, four times in four tries on copies of
+# routes 5 and 6, each time on a flop's scan pin, and it
+# found another such pin each time the net was routed again.
+set reroute [expr {[info exists ::env(FLOW_ECO_HOLD_REROUTE)] ? $::env(FLOW_ECO_HOLD_REROUTE) : "nets"}]
+if {$reroute ni {nets all}} {
+  utl::error FLW 967 "FLOW_ECO_HOLD_REROUTE is '$reroute', not nets or all."
+}
+if {$reroute eq "all"} {
+  utl::info FLW 968 "Hold ECO: every net routed again ([eco_destroy_all_wires] wires removed)."
+} else {
+  eco_strip_rules
 }
 
 # Detailed route, with the route stage's settings
@@ -158,28 +204,24 @@ append_env_var arguments DETAILED_ROUTE_END_ITERATION -droute_end_iter 1
 lappend arguments -output_drc $::env(REPORTS_DIR)/5_eco_hold_drc.rpt -verbose 1
 
 # On a routed block the router can stop on a pin of an untouched net that
-# it finds no access point for (DRT-1231). That net loses its wire too and
-# the route starts again.
+# it finds no access point for (DRT-1231). A route of the changed nets
+# then falls back once to a route of every net from its guide, with the
+# non-default rules back on.
 proc eco_detailed_route {arguments} {
-  for {set try 1} {1} {incr try} {
-    utl::teeStringBegin
-    set failed [catch {detailed_route {*}$arguments} message]
-    set log [utl::teeStringEnd]
-    if {!$failed} {
-      return
-    }
-    if {$try > 5 || ![regexp {Pin (\S+) does not have access point} $log -> pin]} {
-      error $message
-    }
-    set split [string last / $pin]
-    set inst [[ord::get_db_block] findInst [string range $pin 0 [expr {$split - 1}]]]
-    set net [[$inst findITerm [string range $pin [expr {$split + 1}] end]] getNet]
-    utl::warn FLW 965 "No access point at $pin: routing [$net getName] again."
-    set wire [$net getWire]
-    if {$wire ne "NULL"} {
-      odb::dbWire_destroy $wire
-    }
+  global reroute
+  utl::teeStringBegin
+  set failed [catch {detailed_route {*}$arguments} message]
+  set log [utl::teeStringEnd]
+  if {!$failed} {
+    return
   }
+  if {$reroute eq "all" || ![regexp {Pin (\S+) does not have access point} $log -> pin]} {
+    error $message
+  }
+  set reroute all
+  eco_restore_rules
+  utl::warn FLW 965 "No access point at $pin: every net is routed again ([eco_destroy_all_wires] wires removed)."
+  detailed_route {*}$arguments
 }
 eco_detailed_route $arguments
 

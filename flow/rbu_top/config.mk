@@ -44,3 +44,4 @@ include $(BLOCK_DIR)/floorplan.mk
 include $(BLOCK_DIR)/place.mk
 include $(BLOCK_DIR)/clock.mk
 include $(BLOCK_DIR)/route.mk
+include $(BLOCK_DIR)/eco.mk

@@ -1,0 +1,8 @@
+# ============================================================================
+# eco.mk - rbu_top settings of the ECO stage
+# ============================================================================
+
+# The hold ECO routes every net again from its guide: a route of the
+# changed nets alone stopped on a pin without an access point (DRT-1231)
+# in four of four tries on copies of routes 5 and 6 (flow/lib/eco_hold.tcl)
+export FLOW_ECO_HOLD_REROUTE = all
