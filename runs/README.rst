@@ -34,12 +34,15 @@ Record                 Level  Stage reached       Cells   WNS (ps)  TNS (ps)  Ho
 ``rbu_top_route_4``    top    GDS, signoff        51,790  -158.7    -8,821    -162.2     5         0    7,504
 ``rbu_top_route_5``    top    GDS, signoff        51,879  -144.1    -4,958    -122.3     1         0    7,512
 ``rbu_top_route_6``    top    GDS, signoff        50,274  -11.1     -36.2     -51.3      15        18   7,798
+``release_1``          slice  ECO, GDS, signoff   26,960  +13.0     0         +3.8       0         0    3,936
+``release_1``          top    ECO, GDS, signoff   51,341  -57.8     -324.7    -31.8      5         13   7,871
 =====================  =====  ==================  ======  ========  ========  =========  ========  ===  ==========
 
 Area is standard-cell area without the SRAMs or slices. Overflow is the
 global placer's final density overflow for placement runs and the global
 router's overflow for routed runs. DRC is the router's violation count,
-and routed runs also passed the kit's DRC deck in signoff. Routed runs
+and routed runs up to top route 5 also passed the kit's DRC deck in
+signoff; top route 6 and the release run did not (8 and 4 markers). Routed runs
 give the signoff figures: setup at SS and hold at FF with extracted
 parasitics. The top's route runs 1 to 3 stopped in global routing, so
 their slack is the estimate after the clock tree and their overflow the
@@ -48,10 +51,14 @@ placement without a clock tree, with the tree path zeroed from placement
 run 4 on. Top route run 4 read the views of slice route 1, and run 5
 those of slice route 2. Run 6 was placed and routed on an abstract of
 slice route 4 written from its placement, and finished and signed off with
-that run's final views. Its 18 router violations lie at the clock port's
-pin, and signoff's routing and LVS checks find shorts at the slices'
-spine-facing edges that the router did not report (record
-``rbu_top_route_6``).
+that run's final views. Six of its 18 router violations lie at the clock
+port's pin, and 12 at the slices' spine-facing edges, where signoff's
+routing and LVS checks also find shorts (record ``rbu_top_route_6``).
+``release_1`` is ``make signoff`` on a fresh clone: its slice repeats
+slice route 4 with one more ECO swap, and its top (top route 7) was made
+on that slice's final views, with a hold ECO that routes every net again.
+All 13 of its router violations lie at the ends of the spine's M7 straps
+(record ``release_1``).
 
 2 Other records
 ===============
@@ -73,5 +80,5 @@ Record                 Content
 ``rbu_top_grid_1``     checkerboard bump array and the top's upper grid, IR per rail
 ``power_breakdown_1``  power by unit and class at idle, a quarter of the rate and full load
 ``port_paths``         ports that drove clock gate enables or long paths, and the RTL fix
-``hold_eco_1``         hold buffers on a routed slice by a scripted ECO stage
+``hold_eco_1``         hold buffers on a routed database by a scripted ECO stage, on the slice and on copies of top routes 5 and 6
 =====================  ==========================================================================================

@@ -33,9 +33,12 @@ and ended at its 30-iteration limit with 18 violations::
 
     32129, 5129, 4390, 309, 58, 43, 42, 42, 41, ... 39, 26, 26, 18
 
-All 18 lie at the ``clk`` port's M7 pin, where the double-width rule of the
-trunk also covered the port's own net. That net keeps the default rule from
-commit 26a58e2 on.
+Six of them lie at the ``clk`` port's M5 and M7 pin, where the double-width
+rule of the trunk also covered the port's own net. That net keeps the
+default rule from commit 26a58e2 on. The other 12 are the shorts and
+spacing markers at the slices' edges of section 4. (This record first put
+all 18 at the clock pin; a later reading of the router's report,
+``5_route_drc.rpt``, corrected it.)
 
 The ECO stage, on slice route 4's timing views, swapped one cell for setup
 and 1,204 net drivers for slew::
@@ -86,7 +89,7 @@ cells (no fill or taps)         51,879                50,274
 cell area (um2)                 7,512                 7,798
 SLVT share                      12.9%                 16.4%
 global routing overflow         1                     15
-router violations               0                     18, at the clk pin
+router violations               0                     18 (6 at the clk pin)
 setup WNS / endpoints (SS)      -144.1 ps / 105       -11.1 ps / 5
 hold WNS / endpoints (FF)       -122.3 ps / 6,789     -51.3 ps / 1,111
 output hold (FF)                -11.2 ps              met
@@ -109,9 +112,9 @@ The setup misses end on a port FIFO gate's enable from the lanes' own
 4 Shorts
 ========
 
-The router's own check reported only the 18 violations at the ``clk``
-pin. Signoff's routing and LVS checks, which read the routed database with
-the final abstract and GDS of slice route 4, find more::
+The router's own check reported 12 of its 18 violations here. Signoff's
+routing and LVS checks, which read the routed database with the final
+abstract and GDS of slice route 4, find::
 
     fail rules/Short/M7: 3 in .../routing/violations.txt: VDD and l1_rsp_data[200] at 199.440 178.637 um, ...
     fail rules/Short/M6: 4 in .../routing/violations.txt: VDD and scan_in[6] at 177.296 101.264 um, VSS and l1_rsp_data[16] at 26.832 179.856 um, inst:u_slice_0 and l1_rsp_data[16] ...
@@ -123,9 +126,10 @@ cuts, and touches an L1 or scan net that crosses the slices. Two changes
 of this run meet there: the abstract on which the top was routed, written
 from the slice's placement, whose obstruction ends 0.43 um short of the
 routed slice's at the far edge, and the M7 straps over the slices that the
-new grid moved. Which of the two causes the shorts is not yet found. The
-next top run is routed on the final abstract of its slice run, as ``make``
-does, which settles the first.
+new grid moved. Which of the two causes the shorts was not found in this
+run. Record ``rbu_top_route_8`` finds the cause: spine M7 straps that end
+within 0.1 um of the slices' edges, on the tracks that the L1 and scan
+wires take over the slices. The abstract was not the cause.
 
 The kit's deck, in 331 of 1,653 windows, found 8 markers: M4.S.1 (2) and
 M4.W.3 (4) on the trunk's double-width M4 near the root and one net beside

@@ -180,11 +180,11 @@ rbu_top,core_area_um2,154542
 rbu_top,die_area_um2,158168
 rbu_top,excepted_endpoints,1084
 rbu_top,exceptions,14
-rbu_top,hold_slack_ns,-0.051271
+rbu_top,hold_slack_ns,-0.031806
 rbu_top,max_delays_ns,0.88888
 rbu_top,period_ns,0.88888
 rbu_top,power_mw,153.027
-rbu_top,setup_slack_ns,-0.011131
+rbu_top,setup_slack_ns,-0.057762
 rbu_top,synth_cells,32458
 rbu_top,timed_endpoints,55174
 rbu_top,wire_length_um,1.46457e+06

@@ -8,60 +8,77 @@ bin as one packet (two header beats, then the rays) on one of two 256-bit
 output ports. The top level `rbu_top` holds eight copies of the hardened
 partition `rbu_slice`, each with four `fakeram_256x64` SRAMs.
 
-![rbu_top routed](runs/rbu_top_route_6.png)
+![rbu_top routed](runs/release_1_top.png)
 
-The picture is the routed `rbu_top` of record `rbu_top_route_6`: eight
-slices (grey) in two rows facing the spine, with the input crossbar at the
-west end, the L1 unit and register block at the centre and the output
-lanes at the east end (blue flops, green logic, orange buffers).
+The picture is the routed `rbu_top` of the release 1.0 run (record
+`release_1`): eight slices (grey) in two rows facing the spine, with the
+input crossbar at the west end, the L1 unit and register block at the
+centre and the output lanes at the east end (blue flops, green logic,
+orange buffers).
 
-The design is not signed off as a whole. The slice is signed off: slice
-route 4 (`runs/rbu_slice_route_4.rst`), built from the RTL of 4d43e13 with
-its outline sized from the measured growth, gives SIGNOFF PASS in 28
-checks. The top's route 6 (`runs/rbu_top_route_6.rst`), the first from
-that RTL with the hand-laid slice clock trunk and the new upper power
-grid, meets the insertion limit (572.8 ps flat against 590 ps) and the IR
-limit, and passes equivalence, gate-level simulation, mutants and power.
-It misses setup by 11.1 ps on 5 endpoints, hold by 51.3 ps at FF, the
-port skew and signal slew limits and the flat skew (155.1 ps). Its LVS
-and routing checks find 3 shorts between L1 pins and the supply straps at
-the upper slices' edge, and the kit's deck 8 markers. It was routed on an
-early slice abstract and on the moved M7 straps of the new grid, and which
-of the two causes the shorts is not yet found; the trunk rule behind 4 of
-the deck's markers is changed since. The layout is not fit for
-integration. Every miss stands in `signoff/pending` with its figure and
-cause. `make signoff` has not been run from a fresh clone on the present
-flow.
+## Release 1.0
+
+Release 1.0 is the design as `make signoff` built it from a fresh clone
+(record `release_1`, `runs/release_1.rst`). The design is not signed off
+as a whole.
+
+- **Closed.** The slice `rbu_slice` is signed off: its full signoff run
+  and `signoff run --release` both give SIGNOFF PASS (29 checks), with
+  setup +13.0 ps at SS, hold +3.8 ps at FF, 52.9% utilization on a
+  13,104 um2 die and 0.25% IR drop. At the top, equivalence, gate-level
+  simulation, bench, coverage, mutants, crossings, grid, power, IR
+  (1.22% VDD, 1.35% VSS against 1.5%), clock pin slew and the constraint
+  checks pass, as do the scan shift simulation and the four-state reset
+  check.
+- **Open at the top.** Setup misses by 57.8 ps at SS on 9 endpoints, on
+  the path from `ray_out0_ready` to a port FIFO's clock-gate enable that
+  review row 20 left open, which now needs its RTL change. Hold misses by
+  31.8 ps at FF on 174 endpoints after one round of the hold ECO. Flat,
+  the clock reaches the top's registers at up to 679.3 ps against 590 ps
+  with 178.5 ps of skew; the port registers' skew is 62.8 ps against
+  44 ps, and 135 pins break the slew limit. Signoff's routing check finds
+  6 shorts and 13 markers, LVS 2 shorts and the kit's deck 4 markers, all
+  where L1 and scan wires over the slices meet the ends of the spine's M7
+  straps; the record gives the cause. Idle (15.4%) and quarter-rate
+  (61.6%) power and the throughput goal (1.641 against 2.0, bounded at
+  1.78 by the port format) are open.
+- The layout is not fit for integration until the top is signed off.
+  Every miss stands in `signoff/pending` with its figure and cause.
+
+`make signoff` ran its eight steps in 5 h 34 min: build, views, the
+slice's signoff, the scan shift simulation and the four-state check
+passed; the top's signoff, `make flat-sta` and `make targets` failed on
+the misses above and on quarter-rate and idle power. `signoff run
+--release` gives SIGNOFF PASS on the slice and SIGNOFF FAIL on the top.
 
 ## Targets
 
 The table gives each target of the specification against the measured
-figure, with the run that made it and the commit at which it was made.
-Slice figures come from its full `signoff` run on the routed layout
-(record `rbu_slice_route_4`), top figures from its full `signoff` run with
-`--record`, `make flat-sta` and `make targets` on the routed top (record
-`rbu_top_route_6`). SRAM figures rest on the typical-only `fakeram_256x64`
-views, so they are estimates.
+figure of the release run (record `release_1`): the full `signoff` run of
+each level, `make flat-sta` and `make targets`, all from `make signoff` on
+a fresh clone. The run was made at commit fbd2ac2 (section 1 of the
+record). SRAM figures rest on the typical-only `fakeram_256x64` views, so
+they are estimates.
 
 | Target | Limit | Measured | Run | Commit |
 |---|---|---|---|---|
-| Core clock, slice, routed, SS | 888.88 ps | WNS +11.1 ps, hold +3.8 ps at FF, signoff PASS (28 checks) | `runs/rbu_slice_route_4.rst` | 84c603a |
-| Core clock, top, routed, SS | 888.88 ps | WNS -11.1 ps, 5 endpoints, TNS -36.2 ps; hold -51.3 ps at FF, 1,111 endpoints (open); flat with the slices' netlists: setup -70.4 ps, hold -52.4 ps (open) | `runs/rbu_top_route_6.rst`, `make flat-sta` | 519d619 |
-| Register clock | 5 ns | not measured apart: the top's signoff run reports setup over both clocks, 5 endpoints missing, the worst on `clk` | `runs/rbu_top_route_6.rst` | 519d619 |
-| Clock insertion, slice | 350 ps | 280.3 ps latest, flat (SS) | `make targets-clock` script on route 6 | 519d619 |
-| Clock insertion, top | 590 ps | 572.8 ps, flat (SS); the slice clock pins at 266.7 to 277.5 ps | `make targets-clock` script, `make flat-sta` | 519d619 |
-| Clock skew | 100 ps | slice 54.3 ps; flat over both levels 155.1 ps at SS (open), set by the top's own registers at 417.6 to 572.8 ps | signoff, `make flat-sta` | 84c603a, 519d619 |
-| SLVT share | at most 25% | slice 13.9%, top 16.4%, both routed | `make targets-slvt` | 84c603a, 519d619 |
-| Partition utilization | 53% | 52.9% routed | `make targets-utilization` | 84c603a |
-| Channel width | at most 12 um | 11.952 um, routed top | `make targets-channels` | 519d619 |
-| Flops behind clock gates | at least 92% | 99.2% flat; alone, not judged: top 95.6%, slice 91.1%; slice 96.6% in a synthesis with the gating change of `runs/power_breakdown_1.rst`, which is not in the RTL yet | `make targets-gating` on both routed levels | 519d619 |
-| SRAM enabled only with an access | none | held by the RTL assertion in every bench run | `make bench`, `make targets-bench` | 4d43e13 |
-| Header latency | 9 cycles | 7 cycles over 1,076 headers | `make bench`, `make targets-bench` | 4d43e13 |
-| Throughput `rays_per_cycle` | 2.0 | 1.641, bounded by 1.78 (open); mean of seeds 1 to 100: 1.601 | bench `test=workload +seed=1` in both levels' signoff runs | 4d43e13 |
-| Idle and quarter-rate power | 15% and 40% of full load | both levels' standard cells, flat, on route 5 and slice route 3: idle 9.6%, quarter rate 50.8% at 0.406 rays a cycle, a quarter of full load's 1.624 (open); about 46% estimated with that gating change | `make targets-power`, `make targets-power-breakdown`, `runs/power_breakdown_1.rst` | 6c1d64a |
-| Static IR drop | 3% per rail (0.4% slice, 1.5% top) | slice 0.25% VDD, 0.24% VSS; top 1.29% VDD, 1.41% VSS, on one checkerboard bump array; summed and scaled by 1.25 x 2.0 / 1.641 = 1.523: 2.35% VDD, 2.51% VSS | signoff `ir`, `make targets-ir`, `runs/rbu_top_route_6.rst`, `runs/rbu_top_grid_1.rst` | 84c603a, 519d619 |
-| Mutants | 26 of 30, 14 of 20 | top 26 and 19, slice 27 and 20 (at 9ff454e: 28 and 18, 29 and 18) | `make mutants` | 4d43e13 |
-| Coverage | 90% lines and branches | top 99.8% and 99.6%, slice 99.6% and 99.6% | `make coverage`, in CI | 4d43e13 |
+| Core clock, slice, routed, SS | 888.88 ps | WNS +13.0 ps, hold +3.8 ps at FF, SIGNOFF PASS (29 checks) | slice signoff | fbd2ac2 |
+| Core clock, top, routed, SS | 888.88 ps | WNS -57.8 ps, 9 endpoints, TNS -324.7 ps; hold -31.8 ps at FF, 174 endpoints (open); flat with the slices' netlists: setup -71.5 ps, hold -30.9 ps in func and -50.4 ps in shift (open) | top signoff, `make flat-sta` | fbd2ac2 |
+| Register clock | 5 ns | not measured apart: the top's signoff run reports setup over both clocks, 9 endpoints missing, the worst on `clk` | top signoff | fbd2ac2 |
+| Clock insertion, slice | 350 ps | 280.2 ps latest, flat (SS) | `make targets` (clock) | fbd2ac2 |
+| Clock insertion, top | 590 ps | 679.3 ps, flat (SS), open; the slice clock pins at 338.4 to 362.7 ps (route 6: 266.7 to 277.5 ps) | `make targets` (clock), `make flat-sta` | fbd2ac2 |
+| Clock skew | 100 ps | slice 54.3 ps; flat over both levels 178.5 ps at SS (open), set by the top's own registers at 500.8 to 679.3 ps | signoff, `make flat-sta` | fbd2ac2 |
+| SLVT share | at most 25% | slice 13.9%, top 15.6%, both routed | `make targets` (slvt) | fbd2ac2 |
+| Partition utilization | 53% | 52.9% routed | `make targets` (utilization) | fbd2ac2 |
+| Channel width | at most 12 um | 11.952 um, routed top | `make targets` (channels) | fbd2ac2 |
+| Flops behind clock gates | at least 92% | 99.2% flat; alone, not judged: top 95.6%, slice 91.1% | `make targets` (gating) | fbd2ac2 |
+| SRAM enabled only with an access | none | held by the RTL assertion in every bench run | signoff bench | fbd2ac2 |
+| Header latency | 9 cycles | 7 cycles | signoff bench, `make targets` (bench) | fbd2ac2 |
+| Throughput `rays_per_cycle` | 2.0 | 1.641, bounded by 1.78 (open); mean of seeds 1 to 100: 1.601 (`make bench` at 4d43e13) | bench `test=workload +seed=1` in both levels' signoff runs | fbd2ac2 |
+| Idle and quarter-rate power | 15% and 40% of full load | both levels' standard cells, flat: idle 15.4% (13.93 of 90.45 mW), quarter rate 61.6% (55.75 mW at 0.406 rays a cycle), both open; the top draws 13.24 mW of the idle figure (route 5: idle 9.6%, quarter 50.8%) | `make targets` (power), `runs/power_breakdown_1.rst` | fbd2ac2 |
+| Static IR drop | 3% per rail (0.4% slice, 1.5% top) | slice 0.25% VDD, 0.24% VSS; top 1.22% VDD, 1.35% VSS, on one checkerboard bump array; summed and scaled by 1.523: 2.24% VDD, 2.42% VSS (pass) | signoff `ir`, `make targets` (ir), `runs/rbu_top_grid_1.rst` | fbd2ac2 |
+| Mutants | 26 of 30, 14 of 20 | top 26 and 19, slice 27 and 19 | signoff mutants | fbd2ac2 |
+| Coverage | 90% lines and branches | top 99.8% and 99.6%, slice 99.6% and 99.6% | signoff coverage, in CI | fbd2ac2 |
 
 The throughput target of two rays a cycle cannot be met through two
 256-bit ports with two header beats for each bin of 16 rays, which bounds
@@ -111,8 +128,9 @@ packages it uses and fails if one of these tools is missing.
 | `make xprop` | the four-state reset check |
 | `make port-paths` | what each port of both levels reaches before a flop: no gate enable and at most five gate levels |
 
-A trial of `.ci/run` on a fresh clone with an empty HOME passed its seven
-steps in 21.6 minutes at commit f1a0209. Later commits change only the
-specification, run records and this README.
+A trial of `.ci/run` on a fresh clone with an empty HOME, of commit
+fbd2ac2 with the M7 strap-track change of the commit after release 1.0
+applied, passed its seven steps in 26.8 minutes while the release run
+shared the machine.
 
 `build/` holds every result and may be a link to a folder elsewhere.
