@@ -83,7 +83,7 @@ $(call flow_stamps,$(1))/views.sum: $(call flow_stamps,$(1))/synth.sum $(FLOW_VI
 	$$(call flow_sum,views,$$< $$(FLOW_VIEWS_$(1)))
 
 $(call flow_stamps,$(1))/floorplan.sum: $(call flow_stamps,$(1))/views.sum FORCE
-	$$(call flow_sum,floorplan,$$< flow/$(1)/floorplan.mk $$(wildcard $$(addprefix flow/$(1)/,floorplan.tcl macros.tcl channels.tcl pdn.tcl route_layers.tcl)) flow/lib/scan.tcl)
+	$$(call flow_sum,floorplan,$$< flow/$(1)/floorplan.mk $$(wildcard $$(addprefix flow/$(1)/,floorplan.tcl macros.tcl channels.tcl pdn.tcl strap_tracks.tcl route_layers.tcl)) flow/lib/scan.tcl)
 
 $(call flow_stamps,$(1))/place.sum: $(call flow_stamps,$(1))/floorplan.sum FORCE
 	$$(call flow_sum,place,$$< flow/$(1)/place.mk flow/$(1)/pins.tcl $$(wildcard flow/$(1)/chains.tcl) flow/lib/supplies.tcl flow/lib/test_free.tcl flow/lib/legalized.tcl flow/lib/port_buffers.tcl $$(FLOW_PLACE_INPUTS_$(1)))

@@ -36,6 +36,7 @@ Record                 Level  Stage reached       Cells   WNS (ps)  TNS (ps)  Ho
 ``rbu_top_route_6``    top    GDS, signoff        50,274  -11.1     -36.2     -51.3      15        18   7,798
 ``release_1``          slice  ECO, GDS, signoff   26,960  +13.0     0         +3.8       0         0    3,936
 ``release_1``          top    ECO, GDS, signoff   51,341  -57.8     -324.7    -31.8      5         13   7,871
+``rbu_top_route_8``    top    detailed route      -       -         -         -          7         0    -
 =====================  =====  ==================  ======  ========  ========  =========  ========  ===  ==========
 
 Area is standard-cell area without the SRAMs or slices. Overflow is the
@@ -58,7 +59,9 @@ routing and LVS checks also find shorts (record ``rbu_top_route_6``).
 slice route 4 with one more ECO swap, and its top (top route 7) was made
 on that slice's final views, with a hold ECO that routes every net again.
 All 13 of its router violations lie at the ends of the spine's M7 straps
-(record ``release_1``).
+(record ``release_1``). Top route 8 repeats the release run's top to
+detailed routing with M7 obstructed over the slices on the tracks of
+those straps, and routes to no violation (record ``rbu_top_route_8``).
 
 2 Other records
 ===============

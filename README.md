@@ -39,9 +39,11 @@ as a whole.
   44 ps, and 135 pins break the slew limit. Signoff's routing check finds
   6 shorts and 13 markers, LVS 2 shorts and the kit's deck 4 markers, all
   where L1 and scan wires over the slices meet the ends of the spine's M7
-  straps; the record gives the cause. Idle (15.4%) and quarter-rate
-  (61.6%) power and the throughput goal (1.641 against 2.0, bounded at
-  1.78 by the port format) are open.
+  straps; the record gives the cause. Since the release, the flow keeps
+  signals off those M7 tracks over the slices, which routed the top to no
+  violation in a trial (record `rbu_top_route_8`); no signoff has read it.
+  Idle (15.4%) and quarter-rate (61.6%) power and the throughput goal
+  (1.641 against 2.0, bounded at 1.78 by the port format) are open.
 - The layout is not fit for integration until the top is signed off.
   Every miss stands in `signoff/pending` with its figure and cause.
 
