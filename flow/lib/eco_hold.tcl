@@ -51,7 +51,20 @@ proc eco_hold_figures {when margin} {
   return $missing
 }
 
-if {[eco_hold_figures "Before hold ECO" $hold_margin] == 0} {
+# Slew
+# A net whose driver is already SLVT and still over the slew limit must be
+# split. With FLOW_ECO_REPAIR_DESIGN set, such nets are buffered here on the
+# extracted parasitics, ahead of the hold repair and inside its route, 20 ps
+# inside the library's limit of 320 ps as in the swap pass.
+set repair_design [expr {[info exists ::env(FLOW_ECO_REPAIR_DESIGN)] && $::env(FLOW_ECO_REPAIR_DESIGN)}]
+set slew_misses 0
+if {$repair_design} {
+  set_max_transition 300 [current_design]
+  set slew_misses [sta::max_slew_violation_count]
+  utl::info FLW 969 "Before hold ECO: $slew_misses pins over 300 ps of slew."
+}
+
+if {[eco_hold_figures "Before hold ECO" $hold_margin] == 0 && $slew_misses == 0} {
   utl::info FLW 961 "No endpoint misses hold: 5_route.odb is 5_4_eco_swap.odb unchanged."
   file copy -force $::env(RESULTS_DIR)/5_4_eco_swap.odb $::env(RESULTS_DIR)/5_route.odb
   exit
@@ -67,6 +80,9 @@ foreach inst [$block getInsts] {
 remove_fillers
 source_step_tcl PRE GLOBAL_ROUTE
 global_route -start_incremental
+if {$repair_design} {
+  repair_design -cap_margin 10
+}
 # Reaching the cap on new buffers stops the session (RSZ-0060). The top
 # misses hold on 6,814 endpoints in route 5, about an eighth of its cells,
 # so the cap is raised from 20% to 40% of the instances.
@@ -87,7 +103,7 @@ foreach inst [$block getInsts] {
     dict set changed $name $inst
   }
 }
-utl::info FLW 962 [format "Hold ECO: %d buffers inserted (%s), %d cells resized." \
+utl::info FLW 962 [format "Hold ECO: %d cells inserted (%s), %d cells resized." \
   $added [join [lsort -stride 2 -index 0 $kinds] " "] [expr {[dict size $changed] - $added}]]
 
 # Legalize the new cells only
@@ -255,3 +271,6 @@ foreach corner $::env(CORNERS) {
   read_spef -corner $corner $::env(RESULTS_DIR)/5_eco_hold.spef
 }
 eco_hold_figures "After hold ECO" $hold_margin
+if {$repair_design} {
+  utl::info FLW 969 "After hold ECO: [sta::max_slew_violation_count] pins over 300 ps of slew."
+}

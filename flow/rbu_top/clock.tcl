@@ -309,12 +309,19 @@ foreach side {0 1} {
 # resistance gave 111 ps of slew at the half buffers on the M5 estimate.
 # The deck bars an M4 width of an even multiple of the minimum (M4.W.3, 4
 # markers on the trunk in top route 6), so M4 and M5 keep their width.
-# The port's own net keeps the default rule: at double width its wire met
-# the M7 pin with 18 router violations in top route 6.
+# The port's own net keeps its width, since at double width its wire met
+# the M7 pin with 6 router violations in top route 6.
 create_ndr -name clock_trunk -width {M6:M7 *2} -spacing {M4:M7 *2}
 foreach net [lrange $trunk_nets 1 end] {
   assign_ndr -ndr clock_trunk -net $net
 }
+
+# The port's net gets four times the spacing below M7. On the default rule
+# it ran 100 um up the channel on M3 beside two register-port wires, whose
+# 20 fF of coupling put the port buffer's input 66 ps later than in top
+# route 6, with 246 ps of slew (release run).
+create_ndr -name clock_port -spacing {M2:M6 *4}
+assign_ndr -ndr clock_port -net [lindex $trunk_nets 0]
 global_connect
 detailed_placement
 utl::info FLW 950 "Slice clock trunk on [llength $trunk_nets] nets, spine at [expr {$spine_y / double([$block getDbUnitsPerMicron])}] um."
