@@ -10,13 +10,32 @@
 source $::env(SCRIPTS_DIR)/load.tcl
 source $::env(SCRIPTS_DIR)/read_liberty.tcl
 source $::env(PROJECT)/flow/lib/extract.tcl
-read_db $::env(RESULTS_DIR)/5_4_eco_swap.odb
+
+# Rounds
+# A route of every net moves the wires that the repair timed: the release
+# run's top went from no hold miss on the estimate to -31.1 ps at FF on
+# 147 endpoints. A second round (FLOW_ECO_HOLD_ROUNDS = 2) repairs the
+# first round's database on its own extraction and routes only the
+# changed nets. Extraction drops the router's patches from the database
+# in memory, so each round is a session of its own.
+set round [expr {[info exists ::env(FLOW_ECO_HOLD_ROUND)] ? $::env(FLOW_ECO_HOLD_ROUND) : 1}]
+set rounds [expr {[info exists ::env(FLOW_ECO_HOLD_ROUNDS)] ? $::env(FLOW_ECO_HOLD_ROUNDS) : 1}]
+if {$round > $rounds} {
+  utl::info FLW 970 "Hold ECO round $round not asked for: 5_route.odb unchanged."
+  exit
+}
+if {$round == 1} {
+  read_db $::env(RESULTS_DIR)/5_4_eco_swap.odb
+  set spef $::env(RESULTS_DIR)/5_eco.spef
+} else {
+  read_db $::env(RESULTS_DIR)/5_route.odb
+  set spef $::env(RESULTS_DIR)/5_eco_hold.spef
+}
 set block [ord::get_db_block]
 
 # The swaps keep every wire and pin shape, so the extraction of eco.tcl
 # holds for this database. Each corner reads it on its own: with one read
 # for all corners, fast-corner hold came out 6 ps off sign-off's.
-set spef $::env(RESULTS_DIR)/5_eco.spef
 foreach corner $::env(CORNERS) {
   read_spef -corner $corner $spef
 }
@@ -58,15 +77,19 @@ proc eco_hold_figures {when margin} {
 # inside the library's limit of 320 ps as in the swap pass.
 set repair_design [expr {[info exists ::env(FLOW_ECO_REPAIR_DESIGN)] && $::env(FLOW_ECO_REPAIR_DESIGN)}]
 set slew_misses 0
-if {$repair_design} {
+if {$repair_design && $round == 1} {
   set_max_transition 300 [current_design]
   set slew_misses [sta::max_slew_violation_count]
   utl::info FLW 969 "Before hold ECO: $slew_misses pins over 300 ps of slew."
 }
 
-if {[eco_hold_figures "Before hold ECO" $hold_margin] == 0 && $slew_misses == 0} {
-  utl::info FLW 961 "No endpoint misses hold: 5_route.odb is 5_4_eco_swap.odb unchanged."
-  file copy -force $::env(RESULTS_DIR)/5_4_eco_swap.odb $::env(RESULTS_DIR)/5_route.odb
+if {[eco_hold_figures "Before hold ECO round $round" $hold_margin] == 0 && $slew_misses == 0} {
+  if {$round == 1} {
+    utl::info FLW 961 "No endpoint misses hold: 5_route.odb is 5_4_eco_swap.odb unchanged."
+    file copy -force $::env(RESULTS_DIR)/5_4_eco_swap.odb $::env(RESULTS_DIR)/5_route.odb
+  } else {
+    utl::info FLW 961 "No endpoint misses hold: 5_route.odb unchanged."
+  }
   exit
 }
 
@@ -80,7 +103,7 @@ foreach inst [$block getInsts] {
 remove_fillers
 source_step_tcl PRE GLOBAL_ROUTE
 global_route -start_incremental
-if {$repair_design} {
+if {$repair_design && $round == 1} {
   repair_design -cap_margin 10
 }
 # Reaching the cap on new buffers stops the session (RSZ-0060). The top
@@ -103,8 +126,8 @@ foreach inst [$block getInsts] {
     dict set changed $name $inst
   }
 }
-utl::info FLW 962 [format "Hold ECO: %d cells inserted (%s), %d cells resized." \
-  $added [join [lsort -stride 2 -index 0 $kinds] " "] [expr {[dict size $changed] - $added}]]
+utl::info FLW 962 [format "Hold ECO round %d: %d cells inserted (%s), %d cells resized." \
+  $round $added [join [lsort -stride 2 -index 0 $kinds] " "] [expr {[dict size $changed] - $added}]]
 
 # Legalize the new cells only
 set locked {}
@@ -200,6 +223,9 @@ set reroute [expr {[info exists ::env(FLOW_ECO_HOLD_REROUTE)] ? $::env(FLOW_ECO_
 if {$reroute ni {nets all}} {
   utl::error FLW 967 "FLOW_ECO_HOLD_REROUTE is '$reroute', not nets or all."
 }
+if {$round > 1} {
+  set reroute nets
+}
 if {$reroute eq "all"} {
   utl::info FLW 968 "Hold ECO: every net routed again ([eco_destroy_all_wires] wires removed)."
 } else {
@@ -270,7 +296,7 @@ eco_extract $::env(RESULTS_DIR)/5_eco_hold.spef
 foreach corner $::env(CORNERS) {
   read_spef -corner $corner $::env(RESULTS_DIR)/5_eco_hold.spef
 }
-eco_hold_figures "After hold ECO" $hold_margin
+eco_hold_figures "After hold ECO round $round" $hold_margin
 if {$repair_design} {
   utl::info FLW 969 "After hold ECO: [sta::max_slew_violation_count] pins over 300 ps of slew."
 }

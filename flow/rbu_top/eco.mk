@@ -11,3 +11,7 @@ export FLOW_ECO_HOLD_REROUTE = all
 # the same round: the release run's top ended with 135 such pins, 66 of
 # them on one BUFx6f that drives 100 register-block flops
 export FLOW_ECO_REPAIR_DESIGN = 1
+
+# A second round repairs on the first round's extraction and routes only
+# the nets it changes
+export FLOW_ECO_HOLD_ROUNDS = 2
