@@ -25,14 +25,16 @@ module rbu_fifo #(
 
   logic [WIDTH-1:0]    store [STORE];
   logic [WIDTH-1:0]    store_head;
-  logic [WIDTH-1:0]    head_next;
+  logic [WIDTH-1:0]    head_select;
   logic [STORE_W-1:0]  write_pointer;
   logic [STORE-1:0]    read_select;
   logic [COUNT_W-1:0]  stored;
   logic                store_empty;
   logic                pop;
   logic                head_free;
-  logic                head_load;
+  logic                head_enable;
+  logic                take_input;
+  logic                take_store;
   logic                store_write;
   logic                store_read;
   logic [COUNT_W-1:0]  stored_if_pop;
@@ -45,10 +47,8 @@ module rbu_fifo #(
   // late pop is formed ahead, and out_ready only selects.
   assign pop         = out_valid & out_ready;
   assign head_free   = ~out_valid | pop;
-  assign head_load   = head_free & (~store_empty | in_valid);
   assign store_read  = pop & ~store_empty;
   assign store_write = pop ? (in_valid & ~store_empty) : (in_valid & out_valid);
-  assign head_next   = store_empty ? in_data : store_head;
 
   assign stored_if_pop  = store_empty ? '0 : (in_valid ? stored : stored - 1'b1);
   assign stored_if_hold = (in_valid & out_valid) ? stored + 1'b1 : stored;
@@ -87,21 +87,32 @@ module rbu_fifo #(
   end
 
   // Head
+  // The head's gate opens whenever a beat waits or arrives, and out_ready
+  // only picks the next beat or the held one, to keep the port off the
+  // gate. The hold is AND-OR because synthesis folds a mux of the flops'
+  // own output back into their enable.
+  assign head_enable = ~store_empty | in_valid;
+  assign take_input  = head_free & store_empty;
+  assign take_store  = head_free & ~store_empty;
+  assign head_select = ({WIDTH{take_input}} & in_data)
+                     | ({WIDTH{take_store}} & store_head)
+                     | ({WIDTH{~head_free}} & out_data);
+
   // The top FLAGS bits of the head are reset, so flags that leave the unit
   // from the head are known from reset on.
   if (FLAGS > 0) begin : g_flags
     always_ff @(posedge clk) begin
       if (!rst_n) begin
         out_data[WIDTH-1 -: FLAGS] <= '0;
-      end else if (head_load) begin
-        out_data[WIDTH-1 -: FLAGS] <= head_next[WIDTH-1 -: FLAGS];
+      end else if (head_enable) begin
+        out_data[WIDTH-1 -: FLAGS] <= head_select[WIDTH-1 -: FLAGS];
       end
     end
   end
 
   always_ff @(posedge clk) begin
-    if (head_load) begin
-      out_data[WIDTH-FLAGS-1:0] <= head_next[WIDTH-FLAGS-1:0];
+    if (head_enable) begin
+      out_data[WIDTH-FLAGS-1:0] <= head_select[WIDTH-FLAGS-1:0];
     end
   end
 
