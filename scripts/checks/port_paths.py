@@ -19,13 +19,6 @@ UNJUDGED = {
     "scan_out": "scan chain output, stitched after placement",
 }
 
-# Clock gate enables that a port may reach, with the reason
-ALLOWED_GATES = {
-    ("rbu_top", "ray_out0_ready"): "a valid/ready output loads its next beat at the edge of the "
-                                   "transfer, so ready reaches the port FIFO head's gate",
-    ("rbu_top", "ray_out1_ready"): "as ray_out0_ready",
-}
-
 SEQUENTIAL = re.compile(r"^(\$_(DFF|DFFE|SDFF|SDFFE|SDFFCE|DLATCH|ALDFF|DFFSR)|\$.*dff$|DFF|SDF|ICG|fakeram)")
 
 
@@ -156,17 +149,13 @@ def judge(netlist, top, levels):
         deepest = max(reach.values(), default=0)
         where = sorted({netlist.register(cell) for (what, cell, _), depth in reach.items()
                         if what in ("flop", "sram", "slice") and depth == deepest})
-        port = name.split("/")[-1]
-        allowed = ALLOWED_GATES.get((top, port))
         verdict = "pass"
-        if gates and not allowed:
+        if gates:
             verdict = "FAIL"
             faults.append("%s reaches the enable of %s" % (name, ", ".join(gates[:4])))
         if deepest > levels:
             verdict = "FAIL"
             faults.append("%s reaches %s through %d gate levels" % (name, ", ".join(where[:3]), deepest))
-        if verdict == "pass" and gates:
-            verdict = "allowed"
         rows.append((name, len(bits), len(flops), deepest, len(gates), verdict,
                      ", ".join(gates[:2]) if gates else ", ".join(where[:2])))
 
