@@ -24,7 +24,8 @@ reviewed in the same way. Cases were worked through the RTL cycle by cycle
 and run on the testbench at many seeds, with builds of each commit and of
 the frozen RTL for comparison. Rows 19 to 22 are the faults found. Rows
 19, 21 and 22 are fixed in the documents, with the RTL of 4d43e13 left as
-it is, and row 20 stays open. The
+it is. Row 20 was fixed in the RTL (commit ced69c6) once the routed top of
+the release run had missed setup on its path. The
 credits and handshakes, the one-cycle tag match, the bins freed a cycle
 later, the resets of each domain, the register port, the slice clock gate
 and every register that now loads from a flop or in every cycle were found
@@ -295,9 +296,9 @@ assertion is named as it stands in the RTL.
      - serious
      - Each is registered first or moved off the enable, as listed in
        Erica-RBU Specification, section 2.10 (commits a9d7f7c, a156729 and
-       4d43e13). ``ray_outN_ready`` keeps its two-gate path to the port FIFO
-       head's gate, because a valid/ready output loads its next beat at the
-       edge of the transfer.
+       4d43e13). ``ray_outN_ready`` kept its two-gate path to the port
+       FIFO head's gate, because a valid/ready output loads its next beat
+       at the edge of the transfer, until row 20 moved it off the gate.
      - ``make port-paths`` at both levels. All nine runs of ``make bench``
        and ``make xprop`` at commit 4d43e13. Power ratios with the new
        clocking of the input registers, not yet measured.
@@ -348,17 +349,36 @@ assertion is named as it stands in the RTL.
        enable), mapped to generic gates and traced from every input port to
        its first flop, clock gate or macro, finds these two the only
        functional input ports that reach a gate enable (depth 2). The same
-       trace at 28bc561 shows the same path.
-     - minor
-     - None yet. The path of ``ray_outN_ready`` stays open and is judged
-       on the setup of the next routed top. If it fails there, the head
-       register is loaded from flops alone, for example with its gate
-       enabled while the head or the store holds a beat or a beat arrives,
-       and ``ray_outN_ready`` choosing between holding and moving on in a
-       2:1 select before the flops. If it passes, its slack is recorded as
-       the reason to keep it.
-     - Top setup at SS in both modes in the signoff ``slack`` stage of the
-       next routed top. The port trace of the synthesized top.
+       trace at 28bc561 shows the same path. The routed top of the release
+       run missed setup by 57.8 ps at SS on this path
+       (``ray_out0_ready`` to ``u_lanes/u_port_fifo_0/_4230__clone_331/ENA``,
+       record release_1).
+     - serious
+     - The head register is loaded from flops alone (commit ced69c6). Its
+       enable is ``~store_empty | in_valid``, and ``ray_outN_ready`` only
+       chooses, through ``head_free``, between the next beat (the input or
+       the store's head) and the held beat, in a one-hot AND-OR select ahead
+       of the flops. The old load, ``head_free & (~store_empty | in_valid)``,
+       implies the new enable, and with the enable set and the head not free
+       the select holds, so every flop, the two reset flag bits included,
+       keeps its next-state function. No cycle moves, and the reference
+       model stays as it is. The select is not a 2:1 mux because synthesis
+       folds a mux of a flop's own output into its enable, which puts the
+       port back on the gate. Each port FIFO
+       keeps 6 clock gates over 1,546 of its 1,561 flops (Port FIFO Head
+       Run: Ready off the Gate).
+     - ``make port-paths`` on the synthesized top, which no longer allows
+       this port on a gate: ``ray_outN_ready`` reaches no gate enable and
+       277 flops through at most 4 gate levels, and the check fails on the
+       RTL of 6f17b3d. The flow's synthesis (``make synth-rbu_top``), whose
+       head gates' enables trace to ``in_valid`` alone. ``make bench`` at
+       ced69c6, whose nine runs print the same output as at 6f17b3d
+       (header latency at most 7 edges over 1,800 headers,
+       ``rays_per_cycle`` 1.641). ``make mutants`` at the top (26 of 30
+       and 19 of 20, none drawn in the changed lines). A Yosys proof
+       (``equiv_induct``, not kept) of ``rbu_fifo`` against its RTL of
+       6f17b3d, register by register, at the sizes of the port FIFOs and
+       the close queue. Setup at SS of the next routed top, not yet run.
    * - 21
      - The throughput with more live instances than bins fell by 5%
        without a document saying so. An eviction holds its slice until the
@@ -480,5 +500,6 @@ seeds 1 to 150 at commit 4d43e13. The IR shares of row 9 hold only down to
 1.6 rays a cycle, so at the RTL's figure the summed drop at the exact
 factor decides.
 
-Row 20 leaves the path from ``ray_outN_ready`` to the port FIFO head's
-clock gate in place until the setup of the next routed top judges it.
+Row 20 moves ``ray_outN_ready`` off the port FIFO head's clock gate. Its
+setup at SS is judged by the next routed top, which has not yet been
+built from the RTL of commit ced69c6.

@@ -16,9 +16,9 @@ which both valid and ready are high. A source holds valid and its payload
 stable from the cycle in which it raises valid until the transfer. Every
 output of the unit comes from a flip-flop. Every input other than the
 clocks and the test pins reaches a flip-flop through at most a few gates and
-never reaches the enable of a clock gate, with one exception:
-``ray_outN_ready`` reaches the clock gate of the port's output register,
-because that register must load the next beat at the edge of a transfer.
+never reaches the enable of a clock gate. ``ray_outN_ready`` selects the
+next value of the port's output register, which is clocked whenever a
+further beat waits behind it or arrives.
 
 2 Parameters
 ============

@@ -255,7 +255,10 @@ therefore reaches its port through exactly one merge register, so all
 slices have the same latency and two beats of one lane never meet. The
 beat then enters the port FIFO, whose head register drives
 ``ray_outN_valid``, ``ray_outN_data``, ``ray_outN_header`` and
-``ray_outN_last``.
+``ray_outN_last``. The head register's clock gate is enabled while a beat
+waits in the FIFO or arrives at it, and ``ray_outN_ready`` only chooses
+between the next beat and the held one in a select ahead of the
+flip-flops, so the port reaches no clock gate.
 
 The lane arbiter keeps a credit for each entry of the port FIFO and sends
 an ``out_credit`` only while it holds one. A credit comes back 6 cycles
@@ -486,25 +489,32 @@ Port                       Level  Reached before a flip-flop         Change
                                   10 levels                          every cycle of a packet, bin state a
                                                                      cycle later
 ``age_limit``              slice  expiry compare, 15 levels          registered first
-``ray_outN_ready``         top    port FIFO head gate, 2 levels      none
+``ray_outN_ready``         top    port FIFO head gate, 2 levels      head gate enabled while a beat waits or
+                                                                     arrives, ready selects hold or next beat
 =========================  =====  =================================  =========================================
 
-``ray_outN_ready`` keeps its path. A valid/ready output must load its next
-beat at the edge of a transfer, so ready reaches the load of the output
-register, and synthesis turns any load condition of four or more
-flip-flops into a gate enable. The register and its gate stand at the east
-end beside the pin, behind two gates. The check lists it as allowed. With
-the changes, both levels pass. The deepest remaining paths have five gate
-levels: the instance hash at the ray inputs, the close cause decode of the
-status counters, ``l1_rsp_valid`` into the ready flip-flop and the slice's
-``ray_valid`` into its queue counts.
+A valid/ready output must load its next beat at the edge of a transfer,
+so ``ray_outN_ready`` acts on the port FIFO head in the same cycle. The
+head is therefore clocked whenever the FIFO holds or receives a beat, and
+the ready only selects its next value (next beat, or the held one), which
+gives every flip-flop the same next state as a load on ready. The select is
+an AND-OR of one-hot terms, because synthesis folds a 2:1 select of a
+flip-flop's own output back into its enable, and so into the clock gate.
+The same FIFO serves as the fetch unit's close queue, where the select adds
+one gate level. With the changes, both levels pass. The deepest remaining
+paths have five gate levels: the instance hash at the ray inputs, the close
+cause decode of the status counters, ``l1_rsp_valid`` into the ready
+flip-flop, ``close_inst`` into the close queue head and the slice's
+``ray_valid`` into its queue counts. ``ray_outN_ready`` reaches the FIFO's
+counts and the head through four.
 
 Some registers are now clocked in cycles in which they take nothing. The
 head of each input skid register loads in every cycle in which its port is
 ready and the head is free, which includes the idle unit, and the tail
 entry of each slice's input queue in every cycle while the queue is not
-full and the slice's clock runs. The idle and quarter-rate power ratios of
-section 6 have not been measured since.
+full and the slice's clock runs. The head of each port FIFO is clocked
+while its port holds it back and further beats wait. The idle and
+quarter-rate power ratios of section 6 have not been measured since.
 
 3 Special cases
 ===============
@@ -1283,6 +1293,7 @@ gives the runs, each with its seed, and their figures from ``make bench``
 at commit 4d43e13 (the signoff runs of both levels, stages design and
 bench, where the slice is tested where it stands in the top). Every run
 ended in BENCH PASS, and the cases are those that the run reported seen.
+At commit ced69c6 every run prints the same lines.
 
 ==========================  =================================  ===========================
 Run                         Content                            Figures
@@ -1327,10 +1338,12 @@ level. The four-state Icarus
 check (``make xprop``) runs each level through reset and traffic and fails
 on an unknown control output, and it passes at both levels at commit
 4d43e13. The port path check (``make port-paths``, section 2.10) passes at
-both levels at that commit. The sign-off bench also passed on the slice's
-synthesized and routed netlists in the full signoff run of commit 2adcf35
-(gatesim, 18 of 18 items). The RTL of commit 4d43e13 has no netlist yet,
-so neither gatesim nor equivalence has run on it.
+both levels at that commit, and at commit ced69c6 with no allowance for
+``ray_outN_ready``. At commit ced69c6 the top's mutants gave 26 of 30, with
+one more proved equivalent, and 19 of 20. The sign-off bench also passed on
+the slice's synthesized and routed netlists in the full signoff run of
+commit 2adcf35 (gatesim, 18 of 18 items). The RTL of commit 4d43e13 has no
+netlist yet, so neither gatesim nor equivalence has run on it.
 
 9.1 RTL freeze
 --------------
@@ -1340,8 +1353,11 @@ The RTL was first frozen at commit 9ff454e. The routed top's sign-off run
 drove clock gate enables across the spine, which section 2.10 rules out,
 and the port path check found the other ports of both levels that broke
 the same rule. Commits 7d3d516, a9d7f7c, a156729 and 4d43e13 change them,
-and the RTL is frozen again at commit 4d43e13, the last commit that
-changed ``rtl/`` (Port Path Run: Gate Enables at the Ports). From the
-freeze on, coverage is part of the landing checks, and an RTL change needs
-a reason from a report, a review or a failing test, recorded in ``runs/``
-with the run that found it.
+and the RTL is frozen again at commit 4d43e13 (Port Path Run: Gate
+Enables at the Ports). The routed top of the release run then missed setup
+from ``ray_outN_ready`` into the port FIFO head's clock gate, and commit
+ced69c6, the last commit that changed ``rtl/``, loads the head from
+flip-flops alone with every flip-flop's next state unchanged (Port FIFO
+Head Run: Ready off the Gate). From the freeze on, coverage is part of the
+landing checks, and an RTL change needs a reason from a report, a review or
+a failing test, recorded in ``runs/`` with the run that found it.

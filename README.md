@@ -32,7 +32,8 @@ as a whole.
   check.
 - **Open at the top.** Setup misses by 57.8 ps at SS on 9 endpoints, on
   the path from `ray_out0_ready` to a port FIFO's clock-gate enable that
-  review row 20 left open, which now needs its RTL change. Hold misses by
+  review row 20 left open. Commit ced69c6 takes the port off that enable,
+  and no top has been routed from that RTL yet. Hold misses by
   31.8 ps at FF on 174 endpoints after one round of the hold ECO. Flat,
   the clock reaches the top's registers at up to 679.3 ps against 590 ps
   with 178.5 ps of skew; the port registers' skew is 62.8 ps against
