@@ -100,7 +100,10 @@ never interpreted.
 Each closed bin leaves as one packet on one output port. The port is chosen
 by the unit, and a packet never shares its port with another packet until its
 last beat has been sent. A packet has two header beats followed by the bin's
-rays in the order in which they entered the bin.
+rays in the order in which they entered the bin. Outside reset,
+``ray_outN_data``, ``ray_outN_header`` and ``ray_outN_last`` change only at
+an edge after which ``ray_outN_valid`` is high, so they keep the last beat
+while the port has none to offer.
 
 ========  ==========  ========  ==========================================
 Beat      ``header``  ``last``  ``data``

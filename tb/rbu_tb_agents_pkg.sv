@@ -326,6 +326,12 @@ package rbu_tb_agents_pkg;
     bit               held_header = 0;
     bit               held_last   = 0;
 
+    // Payload of the previous cycle
+    bit               previous_seen   = 0;
+    logic [RAY_W-1:0] previous_data   = '0;
+    bit               previous_header = 0;
+    bit               previous_last   = 0;
+
     // This cycle
     bit          presented        = 0;
     int unsigned presented_serial = 0;
@@ -350,10 +356,11 @@ package rbu_tb_agents_pkg;
     endfunction
 
     function void reset();
-      state   = 0;
-      holding = 0;
-      steady  = 0;
-      packet  = null;
+      state         = 0;
+      holding       = 0;
+      steady        = 0;
+      packet        = null;
+      previous_seen = 0;
     endfunction
 
     function bit in_progress();
@@ -388,6 +395,15 @@ package rbu_tb_agents_pkg;
         else if (data != held_data || header != held_header || last != held_last)
           fail($sformatf("ray_out%0d beat changed before it was taken", port));
       end
+
+      // The payload stays still while valid is low
+      if (previous_seen && !valid &&
+          (data != previous_data || header != previous_header || last != previous_last))
+        fail($sformatf("ray_out%0d payload changed while valid was low", port));
+      previous_seen   = 1;
+      previous_data   = data;
+      previous_header = header;
+      previous_last   = last;
 
       // A packet runs back to back while ready stays high
       if (state != 0 && steady && !valid)
