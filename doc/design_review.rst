@@ -378,7 +378,9 @@ assertion is named as it stands in the RTL.
        and 19 of 20, none drawn in the changed lines). A Yosys proof
        (``equiv_induct``, not kept) of ``rbu_fifo`` against its RTL of
        6f17b3d, register by register, at the sizes of the port FIFOs and
-       the close queue. Setup at SS of the next routed top, not yet run.
+       the close queue. The bench's check that an output port's payload
+       stays still while its valid is low, which fails the head's enable
+       stuck high. Setup at SS of the next routed top, not yet run.
    * - 21
      - The throughput with more live instances than bins fell by 5%
        without a document saying so. An eviction holds its slice until the

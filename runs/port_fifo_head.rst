@@ -80,13 +80,29 @@ simulator's own timing lines. No mutant of the draw falls in the changed
 lines. The three drawn in ``rbu_fifo`` are caught, and the survivors are in
 the slice and the slice clock gates.
 
+Seven mutants of the changed lines were then run by hand, each a patched
+copy of ``rbu_fifo.sv`` built into ``make bench-local``: either term of
+the enable lost, each select term stuck low, ``take_input`` without
+``head_free`` and the enable stuck high. All but the last failed several
+runs. The enable stuck high loads the head in cycles that leave
+``ray_outN_valid`` low, so it changed only the payload of an idle port, which
+the bench did not judge. The bench now fails when an output port's payload
+changes while its valid stays low (Erica-RBU Ports, Registers and Timing,
+section 3.3), and fails that mutant in 8 of 9 runs
+(``ray_out0 payload changed while valid was low``). It passes on the RTL of
+6f17b3d and of ced69c6.
+
+At ced69c6 signoff's coverage check of the top gives 99.8% of lines and
+99.6% of branches, as at 4d43e13, and ``make xprop`` passes at both levels.
+
 4 Open
 ======
 
 The setup of the new path has not been measured, since no top has been
-routed from this RTL. The head's enable still starts at the lane's merge
+routed from this RTL. The head's enable still starts at the lanes' merge
 valid flip-flops, and top route 6 missed setup (-11.1 ps) from the lanes'
-own ``east_valid`` flip-flop into these gates. The head is now clocked while its port is held and beats
-wait, which the power ratios of Erica-RBU Specification, section 6 do not
-yet include. Neither gatesim nor equivalence of signoff has run on this
-RTL, since both need a netlist of the flow past synthesis.
+own ``east_valid`` flip-flop into these gates. The head is now clocked
+while its port is held and beats wait, which the power ratios of
+Erica-RBU Specification, section 6 do not yet include. Signoff's gatesim
+could not run, because it needs the routed top and the slice's Liberty,
+and its equivalence checks need the routed netlist too.
