@@ -256,7 +256,7 @@ slices have the same latency and two beats of one lane never meet. The
 beat then enters the port FIFO, whose head register drives
 ``ray_outN_valid``, ``ray_outN_data``, ``ray_outN_header`` and
 ``ray_outN_last``. The head register's clock gate is enabled while a beat
-waits in the FIFO or arrives at it, and ``ray_outN_ready`` only chooses
+waits behind the head or arrives, and ``ray_outN_ready`` only chooses
 between the next beat and the held one in a select ahead of the
 flip-flops, so the port reaches no clock gate.
 
@@ -495,7 +495,7 @@ Port                       Level  Reached before a flip-flop         Change
 
 A valid/ready output must load its next beat at the edge of a transfer,
 so ``ray_outN_ready`` acts on the port FIFO head in the same cycle. The
-head is therefore clocked whenever the FIFO holds or receives a beat, and
+head is therefore clocked whenever a beat waits behind it or arrives, and
 the ready only selects its next value (next beat, or the held one), which
 gives every flip-flop the same next state as a load on ready. The select is
 an AND-OR of one-hot terms, because synthesis folds a 2:1 select of a
@@ -506,7 +506,7 @@ paths have five gate levels: the instance hash at the ray inputs, the close
 cause decode of the status counters, ``l1_rsp_valid`` into the ready
 flip-flop, ``close_inst`` into the close queue head and the slice's
 ``ray_valid`` into its queue counts. ``ray_outN_ready`` reaches the FIFO's
-counts and the head through four.
+counts and its head through four gate levels.
 
 Some registers are now clocked in cycles in which they take nothing. The
 head of each input skid register loads in every cycle in which its port is
