@@ -17,6 +17,7 @@ help:
 	@echo "make views     hand-off views of both levels from their final results"
 	@echo "make xprop     four-state reset check in Icarus"
 	@echo "make port-paths  what each port reaches before a flop, at both levels"
+	@echo "make equiv-fifo  proof of the port FIFO head change"
 	@echo "make targets   project checks of the targets signoff does not measure"
 	@echo "make flat-sta  flat timing of the top with its slices"
 	@echo "make scan-shift  scan shift simulation through every chain"

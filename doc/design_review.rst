@@ -367,18 +367,19 @@ assertion is named as it stands in the RTL.
        port back on the gate. Each port FIFO
        keeps 6 clock gates over 1,546 of its 1,561 flops (Port FIFO Head
        Run: Ready off the Gate).
-     - ``make port-paths`` on the synthesized top, which no longer allows
-       this port on a gate: ``ray_outN_ready`` reaches no gate enable and
+     - ``make port-paths``, whose own synthesis of the RTL no longer
+       allows this port on a gate: ``ray_outN_ready`` reaches no gate enable and
        277 flops through at most 4 gate levels, and the check fails on the
        RTL of 6f17b3d. The flow's synthesis (``make synth-rbu_top``), whose
        head gates' enables trace to ``in_valid`` alone. ``make bench`` at
        ced69c6, whose nine runs print the same output as at 6f17b3d
        (header latency at most 7 edges over 1,800 headers,
        ``rays_per_cycle`` 1.641). ``make mutants`` at the top (26 of 30
-       and 19 of 20, none drawn in the changed lines). A Yosys proof
-       (``equiv_induct``, not kept) of ``rbu_fifo`` against its RTL of
+       and 19 of 20, none drawn in the changed lines). ``make equiv-fifo``, a
+       Yosys proof (``equiv_induct``) of ``rbu_fifo`` against its RTL of
        6f17b3d, register by register, at the sizes of the port FIFOs and
-       the close queue. The bench's check that an output port's payload
+       the close queue, which fails with the head's enable cut to
+       ``in_valid``. The bench's check that an output port's payload
        stays still while its valid is low, which fails the head's enable
        stuck high. Setup at SS of the next routed top, not yet run.
    * - 21

@@ -513,7 +513,7 @@ head of each input skid register loads in every cycle in which its port is
 ready and the head is free, which includes the idle unit, and the tail
 entry of each slice's input queue in every cycle while the queue is not
 full and the slice's clock runs. The head of each port FIFO is clocked
-while its port holds it back and further beats wait. The idle and
+while its port holds it back and further beats wait or arrive. The idle and
 quarter-rate power ratios of section 6 have not been measured since.
 
 3 Special cases
@@ -1133,8 +1133,8 @@ out of 8,000 cycles 0.98 to 1.01 times. The run prints
 ``quarter_offered_per_cycle``, ``quarter_rays_per_cycle`` (ray beats out
 per cycle, as ``rays_per_cycle``) and ``quarter_share_of_full``, and it
 fails unless the rate out is within 3% of a quarter of the full-load
-figure. At seed 1 the run offers 0.406 and sends 0.401 rays a cycle, a
-share of 0.247, with an SRAM enable fraction of 0.101.
+figure. At seed 1 the run offers 0.410 and sends 0.406 rays a cycle, a
+share of 0.247, with an SRAM enable fraction of 0.102.
 
 6.2 Measured power
 ------------------
@@ -1300,8 +1300,8 @@ Run                         Content                            Figures
 ==========================  =================================  ===========================
 ``test=workload`` seed 1    sustained workload                 ``rays_per_cycle`` 1.641,
                                                                SRAM enable 0.434
-``test=quarter`` seed 1     full load, then a quarter of the   0.406 rays a cycle offered,
-                            ray rate that it reached           0.401 out (share 0.247)
+``test=quarter`` seed 1     full load, then a quarter of the   0.410 rays a cycle offered,
+                            ray rate that it reached           0.406 out (share 0.247)
 ``test=idle`` seed 3        no traffic                         no ray out
 ``test=crowded`` seed 4     24 live instances per slice        0.389 rays a cycle out
 ``test=directed`` seed 5    directed cases of the design       17 cases

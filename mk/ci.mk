@@ -10,6 +10,7 @@ CI_STEPS := \
   signoff-top-function \
   xprop \
   port-paths \
+  equiv-fifo \
   ci-flow \
   early \
   check-floorplan
@@ -41,6 +42,9 @@ ci-step-xprop:
 
 ci-step-port-paths:
 	$(MAKE) --no-print-directory port-paths
+
+ci-step-equiv-fifo:
+	$(MAKE) --no-print-directory equiv-fifo
 
 ci-step-ci-flow:
 	$(MAKE) --no-print-directory ci-flow

@@ -33,7 +33,14 @@ head included. A Yosys proof (``equiv_make``, ``equiv_simple -seq 2``,
 proved every register equal at 6 entries of 258 bits with 2 flag bits (2,605
 cells), at 3 entries of 27 bits (the close queue) and at 6 entries of 12
 bits. With the enable cut to ``in_valid`` alone the same proof fails on 12
-bits of ``out_data``.
+bits of ``out_data``. The proof is kept as ``make equiv-fifo``
+(``tests/equiv/fifo_head.sh``, with the RTL of 6f17b3d as its reference),
+which runs the three sizes and the cut enable as a control, in 13 s::
+
+    pass rbu_fifo equals its reference at ENTRIES=6 WIDTH=258 FLAGS=2
+    pass rbu_fifo equals its reference at ENTRIES=3 WIDTH=27 FLAGS=0
+    pass rbu_fifo equals its reference at ENTRIES=6 WIDTH=6 FLAGS=2
+    pass control: the proof fails with the head enable cut to in_valid
 
 The select is not a 2:1 multiplexer. With ``head_free ? head_next :
 out_data`` the flow's ``opt_dff`` folds the feedback back into the
@@ -52,7 +59,8 @@ The port path check no longer allows this port on a gate (commit
 The table gives the figures on the RTL of 6f17b3d and of ced69c6. The
 clock gates and flip-flops come from the flow's synthesis
 (``make synth-rbu_top``), traced from each gate's enable to the module's
-ports, and the depths from ``make port-paths``. The bench figures come from
+ports, and the depths from ``make port-paths``, which synthesizes the
+RTL on its own. The bench figures come from
 ``make bench`` (signoff, stages design and bench, top), and the mutants
 from ``signoff run signoff/rbu_top.toml --only mutants``.
 

@@ -116,7 +116,7 @@ packages it uses and fails if one of these tools is missing.
 
 | Command | What it does |
 |---|---|
-| `make ci` | the test command: `signoff` lock, design, bench, coverage and mutants at both levels, the four-state reset check, the port path check, `rbu_slice` through global placement with its checks, `signoff --early` on both levels, and the floorplan check |
+| `make ci` | the test command: `signoff` lock, design, bench, coverage and mutants at both levels, the four-state reset check, the port path check, the proof of the port FIFO head change, `rbu_slice` through global placement with its checks, `signoff --early` on both levels, and the floorplan check |
 | `make bench` | the bench at both levels through `signoff` |
 | `make model` | the reference model and its record, and the single SRAM port against an ideal store (outside CI) |
 | `make bench-store` | the workload on the single SRAM port and on an ideal store, seeds 1 to 200 (`runs/single_port.rst`) |
@@ -130,6 +130,7 @@ packages it uses and fails if one of these tools is missing.
 | `make targets-power-breakdown` | the power runs of `make targets-power` by unit and class, in a table |
 | `make xprop` | the four-state reset check |
 | `make port-paths` | what each port of both levels reaches before a flop: no gate enable and at most five gate levels |
+| `make equiv-fifo` | proof in Yosys (`equiv_induct`) that `rtl/top/rbu_fifo.sv` keeps every register's next state of its RTL before the head change, at the port FIFO's and close queue's sizes; it also checks that the proof fails with the head's enable cut to `in_valid` |
 
 A trial of `.ci/run` on a fresh clone with an empty HOME, of commit
 fbd2ac2 with the M7 strap-track change of the commit after release 1.0
