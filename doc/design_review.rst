@@ -34,6 +34,20 @@ correct.
 Rows 23 to 25 are faults in the power grid model, the hold margin and the
 quarter-rate definition that a review of the routed top found.
 
+The port FIFO head change of row 20 (commits ced69c6 and 1d5c026) was
+reviewed by itself. Every case of the head's valid, ready, store and input
+was worked through against the RTL of 6f17b3d, every register of
+``rbu_fifo`` was proven equal in Yosys at the port FIFO's size (2,605
+cells), a four-state simulation of the old and new FIFO side by side ran
+50,000 cycles of random traffic with the input toggled during reset
+without a difference, and the flow's synthesized netlist was traced from
+both ready ports. The bench figures, the top's mutants and the power
+argument (the head is clocked more only while its port is held, which
+none of the power runs does) were found correct. Row 26 holds the one
+fault found, in the documents. The setup of the new path, about
++340 ps at SS on the synthesized netlist with ideal clocks and no wires,
+is judged on the next routed top.
+
 2 Findings
 ==========
 
@@ -487,6 +501,19 @@ assertion is named as it stands in the RTL.
        unless the quarter run's rate out is within 3% of that quarter.
      - ``test=quarter`` in both levels' signoff runs, and Power Breakdown
        Run 1 (50.8% against 40%, open).
+   * - 26
+     - The documents of the port FIFO head change (row 20) misstated
+       three things. The specification's quarter-rate bench figures (0.406
+       offered, 0.401 out, SRAM enable 0.101) were older than the bench,
+       which prints 0.410, 0.406 and 0.102 before and after the change. Row
+       20 named ``make port-paths`` a check of the flow's synthesized top,
+       but the check synthesizes the RTL on its own. The Yosys proof that
+       row 20 cited was not kept, so it could not be run again.
+     - minor
+     - The figures and the description are corrected, and the proof is kept
+       as ``make equiv-fifo`` (commit 121ad2e).
+     - ``make equiv-fifo`` in ``make ci``, and ``test=quarter`` in the top's
+       signoff run.
 
 3 Open limits
 =============
