@@ -82,6 +82,7 @@ Record                 Content
 ``views_1``            the first hand-off views of both levels, and their checks
 ``rbu_top_grid_1``     checkerboard bump array and the top's upper grid, IR per rail
 ``power_breakdown_1``  power by unit and class at idle, a quarter of the rate and full load
+``power_breakdown_2``  the release run's power by unit and class, and what does not follow the ray rate
 ``port_paths``         ports that drove clock gate enables or long paths, and the RTL fix
 ``port_fifo_head``     ``ray_outN_ready`` taken off the port FIFO head's clock gate, and its RTL fix
 ``hold_eco_1``         hold buffers on a routed database by a scripted ECO stage, on the slice and on copies of top routes 5 and 6
