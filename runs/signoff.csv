@@ -88,8 +88,8 @@ rbu_slice,excepted_endpoints,0
 rbu_slice,exceptions,4
 rbu_slice,hold_slack_ns,0.003774
 rbu_slice,period_ns,0.88888
-rbu_slice,power_mw,15.3489
-rbu_slice,setup_slack_ns,0.011122
+rbu_slice,power_mw,15.3513
+rbu_slice,setup_slack_ns,0.013001
 rbu_slice,synth_cells,19901
 rbu_slice,timed_endpoints,22982
 rbu_slice,wire_length_um,177672

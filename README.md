@@ -95,7 +95,7 @@ for the RTL's shared input queue (`runs/model.rst`).
 |---|---|
 | `rtl/` | SystemVerilog: `common/` (package, SRAM, clock gate and synchronizer wrappers), `slice/`, `top/` |
 | `tb/` | self-checking top-level testbench, nine runs |
-| `tests/` | four-state reset check and scan shift simulation in Icarus |
+| `tests/` | four-state reset check and scan shift simulation in Icarus, and the proof of the port FIFO head change in Yosys |
 | `model/` | reference model in Python |
 | `constraints/` | SDC for each level and mode (`func`, `shift`) |
 | `flow/` | Tcl flow library over OpenROAD-flow-scripts, and the setup, floorplan, grid and pin scripts of each level |
