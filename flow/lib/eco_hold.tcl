@@ -21,7 +21,7 @@ source $::env(PROJECT)/flow/lib/extract.tcl
 set round [expr {[info exists ::env(FLOW_ECO_HOLD_ROUND)] ? $::env(FLOW_ECO_HOLD_ROUND) : 1}]
 set rounds [expr {[info exists ::env(FLOW_ECO_HOLD_ROUNDS)] ? $::env(FLOW_ECO_HOLD_ROUNDS) : 1}]
 if {$round > $rounds} {
-  utl::info FLW 970 "Hold ECO round $round not asked for: 5_route.odb unchanged."
+  utl::info FLW 972 "Hold ECO round $round not asked for: 5_route.odb unchanged."
   exit
 }
 if {$round == 1} {

@@ -7,10 +7,11 @@
 # in four of four tries on copies of routes 5 and 6 (flow/lib/eco_hold.tcl)
 export FLOW_ECO_HOLD_REROUTE = all
 
-# Nets over the slew limit whose drivers are already SLVT are buffered in
-# the same round: the release run's top ended with 135 such pins, 66 of
-# them on one BUFx6f that drives 100 register-block flops
-export FLOW_ECO_REPAIR_DESIGN = 1
+# Nets over the slew limit are not buffered here. In top route 9 the
+# buffering (1,083 repeaters) gave new nets through the crowded slice pin
+# edges, which the router took on detours of up to 25 kOhm and 164 fF: setup
+# went from -55.4 to -1,890.6 ps at SS (record rbu_top_route_9)
+export FLOW_ECO_REPAIR_DESIGN = 0
 
 # A second round repairs on the first round's extraction and routes only
 # the nets it changes
