@@ -37,6 +37,7 @@ Record                 Level  Stage reached       Cells   WNS (ps)  TNS (ps)  Ho
 ``release_1``          slice  ECO, GDS, signoff   26,960  +13.0     0         +3.8       0         0    3,936
 ``release_1``          top    ECO, GDS, signoff   51,341  -57.8     -324.7    -31.8      5         13   7,871
 ``rbu_top_route_8``    top    detailed route      -       -         -         -          7         0    -
+``rbu_top_route_9``    top    ECO, GDS, signoff   CELLS   -1895.2   TNSV      -6.1       34        108  AREA
 =====================  =====  ==================  ======  ========  ========  =========  ========  ===  ==========
 
 Area is standard-cell area without the SRAMs or slices. Overflow is the
@@ -62,6 +63,12 @@ All 13 of its router violations lie at the ends of the spine's M7 straps
 (record ``release_1``). Top route 8 repeats the release run's top to
 detailed routing with M7 obstructed over the slices on the tracks of
 those straps, and routes to no violation (record ``rbu_top_route_8``).
+Top route 9 is the first top from the RTL of commit ced69c6. Its route
+stage ended with no violation, and its DRC column is that of the hold
+ECO's two routes of every net. Its setup figure comes from repeaters that
+the ECO's slew buffering put on nets which the router then took on long
+detours, and that buffering is now off; an ECO round without it left
+setup at -74.7 ps (record ``rbu_top_route_9``).
 
 2 Other records
 ===============

@@ -41,8 +41,9 @@ as a whole.
   6 shorts and 13 markers, LVS 2 shorts and the kit's deck 4 markers, all
   where L1 and scan wires over the slices meet the ends of the spine's M7
   straps; the record gives the cause. Since the release, the flow keeps
-  signals off those M7 tracks over the slices, which routed the top to no
-  violation in a trial (record `rbu_top_route_8`); no signoff has read it.
+  signals off those M7 tracks over the slices, and the signoff run of top
+  route 9 finds none of these shorts (records `rbu_top_route_8`,
+  `rbu_top_route_9`).
   Idle (15.4%) and quarter-rate (61.6%) power and the throughput goal
   (1.641 against 2.0, bounded at 1.78 by the port format) are open.
 - The layout is not fit for integration until the top is signed off.
@@ -53,6 +54,36 @@ slice's signoff, the scan shift simulation and the four-state check
 passed; the top's signoff, `make flat-sta` and `make targets` failed on
 the misses above and on quarter-rate and idle power. `signoff run
 --release` gives SIGNOFF PASS on the slice and SIGNOFF FAIL on the top.
+
+## Since release 1.0
+
+These changes came after the release; the targets table below still
+gives the release run's figures.
+
+- **Port FIFO head (RTL, commit ced69c6).** `ray_outN_ready` no longer
+  reaches a clock-gate enable: the head is enabled from flops, and ready
+  only selects between the next and the held beat. Every register keeps
+  its next state, which `make equiv-fifo` proves in Yosys; review row 20
+  and row 26 give the review (record `port_fifo_head`).
+- **Top route 9** (record `rbu_top_route_9`, `make final-rbu_top` at
+  commit e182303) carries that RTL, M7 kept off the spine straps' tracks
+  over the slices, a spacing rule on the clock port's net (record
+  `rbu_top_clock_4`) and a hold ECO in two rounds. Its route stage
+  converged to no violation in 8 iterations. The path of row 20 is gone;
+  the worst setup path is now the crossbar into slice 7's ray inputs
+  (-55.4 ps at SS before the hold ECO, -74.7 ps after an ECO round without
+  slew buffering). The flow's ECO also buffered nets over the slew limit,
+  and the router took those new nets on long detours, which broke setup
+  (-1,895 ps) and slew; that buffering is now off. The second hold round
+  took hold at FF from -31.3 ps to -6.1 ps (31 endpoints, signoff).
+  Flat, the slice clock pins came to 322.4 to 330.4 ps (release: 338.4 to
+  362.7 ps) and insertion to 653.8 ps, against 590 ps.
+- Route 9's signoff run: hold passes at SS and TT and misses by 6.1 ps
+  at FF; IR passes; the release run's shorts at the strap ends are gone,
+  and the ECO's routes of every net left 5 new shorts on M6 into four
+  slices (LVS 2); the port registers' skew is 91.5 ps against 44 ps.
+- The top is still not signed off, and route 9 is not a release: its
+  setup and slew figures come from the ECO's detoured nets.
 
 ## Targets
 
