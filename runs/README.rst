@@ -37,7 +37,7 @@ Record                 Level  Stage reached       Cells   WNS (ps)  TNS (ps)  Ho
 ``release_1``          slice  ECO, GDS, signoff   26,960  +13.0     0         +3.8       0         0    3,936
 ``release_1``          top    ECO, GDS, signoff   51,341  -57.8     -324.7    -31.8      5         13   7,871
 ``rbu_top_route_8``    top    detailed route      -       -         -         -          7         0    -
-``rbu_top_route_9``    top    ECO, GDS, signoff   CELLS   -1895.2   TNSV      -6.1       34        108  AREA
+``rbu_top_route_9``    top    ECO, GDS, signoff   55,142  -1895.2   -164,800  -6.1       34        108  8,169
 =====================  =====  ==================  ======  ========  ========  =========  ========  ===  ==========
 
 Area is standard-cell area without the SRAMs or slices. Overflow is the

@@ -155,7 +155,10 @@ detoured repeater nets of section 2. The lines that decide something::
                        slew/func/TT: 69.519 ps (at most 60), u_lanes/u_port_fifo_0/store[0][554]$_DFFE_PP_/CLK; 2 of 10221 pins over
     OPEN  lvs          shorts: 2 shorts: VDD to column_desc[1456] to column_desc[1657] to net16376, VSS to net16538
     OPEN  routing      rules/Short/M6: 10 ...; shorts: 5 shorts, at x 413.1 to 431.7 um
-    PASS  ir           2 of 2 items passed
+    PASS  power, equiv, gatesim, bench, coverage, mutants, crossings, grid, macros, sdc, constrained
+    PASS  ir           2 of 2 items passed                 (1.32% on the worse rail, 9.2 mV)
+    FAIL  drc          fail pending/rule/*: nothing fails under the pending row rbu_top:drc:rule/*: remove the row
+    SIGNOFF FAIL rbu_top (not signed off): 22 passed; failed: drc, slack, clocks, electrical, record; open: routing, lvs, goals
 
 Hold passes at SS and TT in both modes and misses at FF by 6.1 ps on 31
 endpoints, against 31.8 ps on 174 in the release run: the second hold
@@ -163,6 +166,28 @@ round works, even where its route fell back to every net. The LVS and
 routing shorts of the release run, at the ends of the spine's M7 straps,
 are gone. The new ones are all M6 and V6 shorts of the ECO's routes into
 slices 2, 3, 6 and 7 beside the channel between the second and third
-columns, which the route stage did not have. The port skew grew to
+columns, which the route stage did not have. The kit's deck finds no
+marker in the windows it ran, where the release run had 4 of M7.AUX.3 at
+the strap ends, so its pending row is removed. The port skew grew to
 91.5 ps: the earliest port registers, ``pulse_seen``, are clocked 91 ps
 before the mean of 537.1 ps.
+
+The run has 55,142 placed cells at the top (release: 51,341) with
+8,169 um2 of standard cells, which includes the ECO's 3,969 and 160 cells.
+
+6 Open
+======
+
+- Setup: the crossbar's nets into slice 7's ray inputs, weak drivers on
+  long wires from the spine's west end to its east end, -74.7 ps after an
+  ECO round without slew buffering. They need repair at placement or a
+  register nearer the slice, judged at global route.
+- The hold ECO's routes of every net: 10 and then 108 router violations,
+  and 5 M6 shorts into four slices at the channel between the second and
+  third columns. A route of the changed nets alone got past pin access in
+  the trial of section 3 and avoids most of it.
+- The port skew (91.5 ps) and the spread of the top's own registers
+  (180.7 ps flat), the clock pin slew at TT (69.5 ps on 2 pins), and the
+  port net's coupling after the ECO (12.6 fF).
+- A new top run by ``make`` with the slew buffering off, its flat timing,
+  ``make targets`` and a signoff run with ``--record``.
