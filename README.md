@@ -78,10 +78,12 @@ gives the release run's figures.
   took hold at FF from -31.3 ps to -6.1 ps (31 endpoints, signoff).
   Flat, the slice clock pins came to 322.4 to 330.4 ps (release: 338.4 to
   362.7 ps) and insertion to 653.8 ps, against 590 ps.
-- Route 9's signoff run: hold passes at SS and TT and misses by 6.1 ps
-  at FF; IR passes; the release run's shorts at the strap ends are gone,
-  and the ECO's routes of every net left 5 new shorts on M6 into four
-  slices (LVS 2); the port registers' skew is 91.5 ps against 44 ps.
+- Route 9's signoff run (SIGNOFF FAIL, 22 checks passed): hold passes at
+  SS and TT and misses by 6.1 ps at FF; IR (1.32%) passes; the release
+  run's shorts and deck markers at the strap ends are gone, and the
+  kit's deck finds no marker; the ECO's routes of every net left 5 new
+  shorts on M6 into four slices (LVS 2); the port registers' skew is
+  91.5 ps against 44 ps.
 - The top is still not signed off, and route 9 is not a release: its
   setup and slew figures come from the ECO's detoured nets.
 
