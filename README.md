@@ -166,8 +166,8 @@ packages it uses and fails if one of these tools is missing.
 | `make equiv-fifo` | proof in Yosys (`equiv_induct`) that `rtl/top/rbu_fifo.sv` keeps every register's next state of its RTL before the head change, at the port FIFO's and close queue's sizes; it also checks that the proof fails with the head's enable cut to `in_valid` |
 
 A trial of `.ci/run` on a fresh clone with an empty HOME, of commit
-fbd2ac2 with the M7 strap-track change of the commit after release 1.0
-applied, passed its seven steps in 26.8 minutes while the release run
-shared the machine.
+bdfc642, passed its eight steps in 23.2 minutes while top route 9's ECO
+and signoff runs shared the machine. Later commits change only
+documents, run records and `signoff/pending`.
 
 `build/` holds every result and may be a link to a folder elsewhere.
