@@ -1,6 +1,6 @@
-==========================================================
+=============================================================
 Top Route Run 9: Port FIFO Head, Port Net and Two Hold Rounds
-==========================================================
+=============================================================
 
 1 Run
 =====
