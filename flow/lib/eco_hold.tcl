@@ -4,9 +4,8 @@
 # Reads the database after the threshold-voltage swaps, times it on the
 # extracted parasitics at every corner, and buffers only the endpoints that
 # miss hold, without taking any path's setup slack below the setup margin.
-# The new cells are placed around the locked ones and only their nets, and
-# the nets whose wires cover their cells, are routed again. With no hold
-# miss the database is written through as it is.
+# The new cells are placed around the locked ones and only their nets are
+# routed again. With no hold miss the database is written through as it is.
 
 source $::env(SCRIPTS_DIR)/load.tcl
 source $::env(SCRIPTS_DIR)/read_liberty.tcl
@@ -373,104 +372,10 @@ if {$reroute ni {nets all}} {
 if {$round > 1} {
   set reroute nets
 }
-
-# Wires over the changed nets' cells
-# A route of the changed nets keeps every other wire, and a pin that such
-# wires cover on every track has no access point (DRT-1231). On the first
-# round's database of the route 9 trial, the scan enable pin of
-# u_lanes/u_port_fifo_1/out_data[133] lay under the M3 wires of seven
-# other nets, at the foot of the channel where slice 7's inputs cross the
-# port FIFOs. Every net with a wire or a via on M1 to M3 over a cell of a
-# changed net therefore loses its wire too and is routed again from its
-# guide.
-proc eco_bottom_layer {shape} {
-  if {![$shape isVia]} {
-    return [[$shape getTechLayer] getName]
-  }
-  set via [$shape getTechVia]
-  if {$via eq "NULL"} {
-    set via [$shape getVia]
-  }
-  return [[$via getBottomLayer] getName]
-}
-proc eco_clear_neighbours {nets} {
-  set block [ord::get_db_block]
-  set tile [expr {2 * [$block getDbUnitsPerMicron]}]
-  # Cells of the changed nets, by tile
-  set cells [dict create]
-  set boxes [dict create]
-  dict for {name net} $nets {
-    foreach iterm [$net getITerms] {
-      set inst [$iterm getInst]
-      if {[[$inst getMaster] isBlock] || [dict exists $boxes [$inst getName]]} {
-        continue
-      }
-      set box [$inst getBBox]
-      set rect [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
-      dict set boxes [$inst getName] $rect
-      for {set tx [expr {[$box xMin] / $tile}]} {$tx <= [$box xMax] / $tile} {incr tx} {
-        for {set ty [expr {[$box yMin] / $tile}]} {$ty <= [$box yMax] / $tile} {incr ty} {
-          dict lappend cells "$tx,$ty" $rect
-        }
-      }
-    }
-  }
-  # Other nets with a shape on M1 to M3 over one of those cells
-  set cleared 0
-  set path [odb::dbWirePath]
-  set path_shape [odb::dbWirePathShape]
-  foreach net [$block getNets] {
-    if {[dict exists $nets [$net getName]] || [$net getSigType] ni {SIGNAL CLOCK}} {
-      continue
-    }
-    set wire [$net getWire]
-    if {$wire eq "NULL"} {
-      continue
-    }
-    set hit 0
-    set itr [odb::dbWirePathItr]
-    $itr begin $wire
-    while {!$hit && [$itr getNextPath $path]} {
-      while {!$hit && [$itr getNextShape $path_shape]} {
-        set shape [odb::dbWirePathShape_shape_get $path_shape]
-        if {[eco_bottom_layer $shape] ni {M1 M2 M3}} {
-          continue
-        }
-        set x0 [$shape xMin]
-        set y0 [$shape yMin]
-        set x1 [$shape xMax]
-        set y1 [$shape yMax]
-        for {set tx [expr {$x0 / $tile}]} {!$hit && $tx <= $x1 / $tile} {incr tx} {
-          for {set ty [expr {$y0 / $tile}]} {!$hit && $ty <= $y1 / $tile} {incr ty} {
-            if {![dict exists $cells "$tx,$ty"]} {
-              continue
-            }
-            foreach rect [dict get $cells "$tx,$ty"] {
-              lassign $rect cx0 cy0 cx1 cy1
-              if {$x0 < $cx1 && $x1 > $cx0 && $y0 < $cy1 && $y1 > $cy0} {
-                set hit 1
-                break
-              }
-            }
-          }
-        }
-      }
-    }
-    rename $itr ""
-    if {$hit} {
-      odb::dbWire_destroy $wire
-      incr cleared
-    }
-  }
-  utl::info FLW 986 "Hold ECO: $cleared more nets routed again, whose wires lay over [dict size $boxes] cells of the changed nets."
-  return $cleared
-}
-
 if {$reroute eq "all"} {
   utl::info FLW 968 "Hold ECO: every net routed again ([eco_destroy_all_wires] wires removed)."
 } else {
   eco_strip_rules
-  eco_clear_neighbours $nets
 }
 
 # Detailed route, with the route stage's settings
