@@ -18,3 +18,5 @@ export FLOW_TREE_HOLD_MARGIN  = 10
 # The ray inputs' hold, at zero minimum delay against the mean arrival,
 # took 8,832 buffers and stopped at the repair's limit of 20% of the cells
 export FLOW_TREE_BUFFER_PERCENT = 60
+# Longest net of the built trees, in um (clock_balance.tcl)
+export FLOW_CLOCK_MAX_WIRE    = 70

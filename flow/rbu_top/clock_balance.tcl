@@ -4,6 +4,50 @@
 
 set block [ord::get_db_block]
 set db [ord::get_db]
+
+# Long nets of the built trees
+# On route 11's route stage (estimate against 5_eco.spef, SS) the wire
+# delay of each clock net built by the tree builder came out within 7.5 ps
+# of its extraction below 70 um of routed length, but up to 19.6 ps late
+# at 70 to 100 um, 32.4 ps at 100 to 150 um and 59.0 ps above, where
+# clknet_4_9_0_flow_register_clock ran 207 um with 223 ps of slew at its
+# far leaf buffer, against 94 ps estimated. Those nets made the L1 port
+# register's gates 55 ps later than estimated. The built trees' nets are
+# therefore buffered to at most FLOW_CLOCK_MAX_WIRE um. The hand-laid
+# trunk (clock.tcl) keeps its nets and rules; the estimate ran 19.7 to
+# 32.9 ps slow on it at the slice pins. The repair takes every clock net and
+# stops on a dont_touch net (RSZ-3006), so for its length the clock is
+# defined at the branch root's output, which leaves the trunk and the slice
+# gates outside it, and the constraints are read again afterwards.
+set trunk_loads {}
+foreach net [$block getNets] {
+  set rule [$net getNonDefaultRule]
+  if {$rule ne "NULL" && [$rule getName] in {clock_trunk clock_port}} {
+    lappend trunk_loads [$net getName] [llength [$net getITerms]]
+  }
+}
+if {[llength $trunk_loads] == 0} {
+  utl::error FLW 987 "No net on the trunk's rules: the trunk would be buffered."
+}
+set period [[sta::find_clock clk] period]
+delete_clock [get_clocks clk]
+create_clock -name clk -period [expr {$period * 1e12}] [get_pins flow_register_root/Y]
+set_propagated_clock [all_clocks]
+estimate_parasitics -placement
+set before [llength [$block getInsts]]
+repair_clock_nets -max_wire_length $::env(FLOW_CLOCK_MAX_WIRE)
+set added [expr {[llength [$block getInsts]] - $before}]
+delete_clock [get_clocks clk]
+read_sdc $::env(FLOW_SDC)
+set_propagated_clock [all_clocks]
+foreach {name count} $trunk_loads {
+  if {[llength [[$block findNet $name] getITerms]] != $count} {
+    utl::error FLW 989 "Trunk net $name was buffered by the long-net repair."
+  }
+}
+utl::info FLW 988 [format "Clock nets over %s um: %d buffers; %d trunk nets kept." \
+  $::env(FLOW_CLOCK_MAX_WIRE) $added [expr {[llength $trunk_loads] / 2}]]
+detailed_placement
 estimate_parasitics -placement
 
 # Centre of the slice's window of clock pins below its clock pin, from the

@@ -4,7 +4,14 @@
 export PRE_IO_PLACEMENT_TCL  = $(BLOCK_DIR)/pins.tcl
 export IO_PLACER_H           = M4 M6
 export IO_PLACER_V           = M7
-export PLACE_DENSITY         = 0.60
+# The spine is about a fifth full, but at the platform's 0.60 the placer
+# packed the two port FIFOs into x 410 to 530 um at 60 to 78% of each
+# 10 um bin (route 11's global route), under the wires from the crossbar
+# into slice 7 and from the L1 pins. The hold ECO's second route found no
+# access point to pins there (DRT-1231) and left 183 violations in that
+# stretch, and the tree's nets through it ran up to 59 ps slower than
+# estimated (record rbu_top_route_11).
+export PLACE_DENSITY         = 0.40
 # Cells tied to the north and south pins are placed over the slices and
 # legalized into the spine, up to a slice height away
 export DETAIL_PLACEMENT_ARGS = -max_displacement {500 400}

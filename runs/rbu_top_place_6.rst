@@ -1,0 +1,114 @@
+=====================================================================
+Top Placement Run 6: Spine Density and the Built Trees' Long Nets
+=====================================================================
+
+1 Cause
+=======
+
+In top routes 10 and 11 the hold ECO's second round could not route its
+changed nets: the router found no access point at a port FIFO flop's pin
+(DRT-1231, ``u_lanes/u_port_fifo_1/store[0][835]/D`` in route 11, the same
+pin as in the route 9 trial), and the route of every net that follows it
+stopped at 183 violations in route 10, 141 of them in the spine between
+x 350 and 460 um. Route 11's global route left its overflow of 28 in the
+same stretch.
+
+The cells of route 11's global route were counted in 10 um bins over the
+spine (``5_1_grt.odb``, standard cells only). The spine is about a fifth
+full, but the two port FIFOs sit in x 410 to 530 um at 60 to 78% of each
+bin, under the wires from the crossbar into slice 7's inputs and from the
+L1 pins. The router's violations of route 10's second round lie at that
+cluster's west edge and in the band above it (x 390 to 450 um, y 150 to
+170 um), where the wires of 2,426 nets cross.
+
+The same stretch slows the clock. On route 11's route stage the clock was
+read at SS in func by the tree walk of record ``rbu_top_clock_5``, once on
+the placement estimate with the tree's wire model and once on the ECO
+stage's extraction (``5_eco.spef``). Each net built by the tree builder
+was binned by its routed length, read from the database:
+
+===============  ======  ===================================  ================
+Routed length    Nets    Wire delay, extracted less estimate  Worst slew (ps)
+===============  ======  ===================================  ================
+below 40 um      2,270   at most 4.0 ps (median 0.2)          35.2
+40 to 70 um      29      at most 7.5 ps (median 1.9)          62.6
+70 to 100 um     20      at most 19.6 ps (median 3.5)         70.7
+100 to 150 um    12      at most 32.4 ps (median 7.7)         113.7
+150 um and more  6       at most 59.0 ps (median 10.5)        223.3
+===============  ======  ===================================  ================
+
+The worst, ``clknet_4_9_0_flow_register_clock``, ran 207 um (M4 73 um, M5
+132 um) from x 423 um through the port FIFOs to the L1 port register's
+leaf buffers, with 54.0 fF against 41.9 fF estimated and 223 ps of slew at
+``clkbuf_leaf_62_flow_register_clock/A`` against 94 ps. The L1 port
+register's gates came 44 to 56 ps later than estimated, and its registers
+at up to 596.1 ps, the latest of the top's.
+
+On the same database the estimate of global routing (``estimate_parasitics
+-global_routing``) followed the extraction's spread of the top's
+registers (standard deviation 27.2 ps against 23.8 ps extracted, 8.9 ps on
+the placement estimate), so this run is judged on it.
+
+2 Change
+========
+
+- ``flow/rbu_top/place.mk``: ``PLACE_DENSITY`` from the platform's 0.60 to
+  0.40.
+- ``flow/rbu_top/clock_balance.tcl``: the nets of the built trees are
+  buffered by ``repair_clock_nets -max_wire_length`` at
+  ``FLOW_CLOCK_MAX_WIRE`` (70 um, ``flow/rbu_top/clock.mk``), the length
+  below which the table above found the estimate within 7.5 ps. The repair
+  takes every clock net and stops on a ``dont_touch`` net (RSZ-3006, seen
+  on this run's first try), so for the repair the clock is defined at the
+  branch root's output, which leaves the hand-laid trunk and the slice
+  gates out, and the constraints are read again afterwards. The script
+  fails (FLW-0989) if a trunk net lost a load to the repair.
+
+3 Run
+=====
+
+The trial ran the flow's placement, tree and global route stages through
+ORFS in a folder of its own, on 6 threads, from route 11's floorplan, with
+the committed scripts of this change. The repair, as the resizer measures
+length, found 5 nets over 70 um::
+
+    [INFO FLW-0988] Clock nets over 70 um: 5 buffers; 9 trunk nets kept.
+
+=======================================  ================  ================
+Figure                                   Route 11          This run
+=======================================  ================  ================
+Placement area (GPL-1014)                6,707.5 um2       6,687.9 um2
+Densest 10 um bin, placement             66%               44%
+Bins over 50%, placement                 49                0
+Setup WNS, placement, ideal clock        +13.4 ps          +11.2 ps
+Tree stage hold buffers (RSZ-0032)       7,761             7,903
+Global route overflow, final             28                9
+Global route setup repair, final WNS     -66.1 ps          -9.4 ps
+Top registers, global route estimate     510.1 to 637.9    511.9 to 620.7
+  standard deviation                     27.2 ps           18.9 ps
+  99th percentile                        617.7 ps          596.8 ps
+Port registers over 44.4 ps, same        281               137
+=======================================  ================  ================
+
+The setup and clock figures of global routing are estimates; route 11's
+extraction put its top registers 36 ps earlier than its global route
+estimate on average, with a standard deviation of 7.7 ps between the two.
+
+The latest registers are now the L1 port register's far east gates
+(``u_fetch/_5876__clone_156``, x 507 um), 595.4 ps on the estimate, two
+buffer levels below a cloned gate whose branch runs from
+``clkbuf_4_9_0_flow_register_clock`` at x 427 um through a BUFx4f repeater
+(``wire23155``) and a leaf buffer at x 484 um.
+
+4 Open
+======
+
+- The trial's detailed route and extraction.
+- The top's registers still spread over 109 ps on the estimate of global
+  routing, set by the depth of the trees below the cloned gates, which the
+  balance of record ``rbu_top_clock_5`` evens out only at one buffer's
+  step.
+- The second ECO round's DRT-1231. Routing again every net whose M1 to M3
+  wires lay over a changed net's cell (2,793 nets over 481 cells, commit
+  440f003, reverted in bea8433) did not help in route 11: the same pin had
+  no access point.
