@@ -391,12 +391,19 @@ append_env_var arguments REPAIR_PDN_VIA_LAYER -repair_pdn_vias 1
 append_env_var arguments DETAILED_ROUTE_END_ITERATION -droute_end_iter 1
 lappend arguments -output_drc $::env(REPORTS_DIR)/5_eco_hold_drc.rpt -verbose 1
 
-# On a routed block the router can stop on a pin of an untouched net that
-# it finds no access point for (DRT-1231). A route of the changed nets
-# then falls back once to a route of every net from its guide, with the
-# non-default rules back on.
+# On a routed block the router can stop on a pin that it finds no access
+# point for (DRT-1231). FLOW_ECO_HOLD_FALLBACK says what a route of the
+# changed nets then does: "all" routes every net from its guide, with the
+# non-default rules back on; "keep" abandons a second or later round and
+# leaves the database of the round before it, which is already written.
+# In routes 10 and 11 the second round's route of every net moved the wires
+# that its repair had timed and did not converge (record rbu_top_route_11).
+set fallback [expr {[info exists ::env(FLOW_ECO_HOLD_FALLBACK)] ? $::env(FLOW_ECO_HOLD_FALLBACK) : "all"}]
+if {$fallback ni {all keep}} {
+  utl::error FLW 990 "FLOW_ECO_HOLD_FALLBACK is '$fallback', not all or keep."
+}
 proc eco_detailed_route {arguments} {
-  global reroute
+  global reroute fallback round
   utl::teeStringBegin
   set failed [catch {detailed_route {*}$arguments} message]
   set log [utl::teeStringEnd]
@@ -405,6 +412,10 @@ proc eco_detailed_route {arguments} {
   }
   if {$reroute eq "all" || ![regexp {Pin (\S+) does not have access point} $log -> pin]} {
     error $message
+  }
+  if {$fallback eq "keep" && $round > 1} {
+    utl::warn FLW 991 "No access point at $pin: hold ECO round $round abandoned, the database of round [expr {$round - 1}] stands."
+    exit
   }
   set reroute all
   eco_restore_rules

@@ -17,6 +17,11 @@ export FLOW_ECO_REPAIR_DESIGN = 0
 # the nets it changes
 export FLOW_ECO_HOLD_ROUNDS = 2
 
+# Where that route stops on a pin without an access point (DRT-1231, routes
+# 10 and 11), the second round is abandoned and the first round's database
+# stands: its route of every net ended with 183 violations in route 10
+export FLOW_ECO_HOLD_FALLBACK = keep
+
 # Setup is repaired on the extracted parasitics by sizing alone, ahead of
 # each round's hold repair. In a trial on route 9's first round it sized
 # 10 cells on the 8 failing endpoints, from -74.7 ps to +0.5 ps on the
