@@ -100,14 +100,62 @@ buffer levels below a cloned gate whose branch runs from
 ``clkbuf_4_9_0_flow_register_clock`` at x 427 um through a BUFx4f repeater
 (``wire23155``) and a leaf buffer at x 484 um.
 
-4 Open
+4 Detailed Route and Extraction
+===============================
+
+The trial went on through the flow's detailed route (``do-5_2_route``,
+6 threads) and the ECO stage's extraction and threshold-voltage pass
+(``flow/lib/eco.tcl``), in the same folder. The route took 59 min 36 s
+and converged to no violation (route 11: 2, one M6 short at the foot of
+the third channel)::
+
+    [INFO DRT-0199]   Number of violations = 31082.   (then 4,650, 3,438, 228, 15, 0)
+
+The clock was read on the extraction (``5_eco.spef``) by the same tree
+walk:
+
+=======================================  ================  ================
+Figure (SS, func, extracted, ps)         Route 11          This run
+=======================================  ================  ================
+slice clock pins                         241.2 to 253.7    231.7 to 245.8
+top registers                            473.5 to 596.1    471.0 to 574.5
+  mean                                   513.8             502.4
+  standard deviation                     23.8              17.5
+  99th percentile                        580.3             552.8
+port registers from their mean           -28.1, +82.2      -28.7, +68.7
+port registers over 44.4 ps              90                83
+=======================================  ================  ================
+
+The threshold-voltage pass read setup at SS and hold at FF on the same
+extraction::
+
+    [INFO FLW-0940] ECO start: setup -101.2 ps, hold -35.0 ps, margin 10.0 ps.
+    [INFO FLW-0942] ECO end: 2 cells to SLVT, 0 undone; setup -50.3 ps, hold -35.0 ps.
+
+(route 11: setup -96.8 ps, hold -53.9 ps, no cell swapped). The worst
+path runs from ``u_crossbar/east_ray[257]`` into ``u_slice_3/ray_data[1]``:
+a BUFx3 drives 30.3 fF into an INVx1, which switches in 202 ps with 290 ps
+of slew, and a BUFx2 drives the last 36.6 fF to the slice pin, which it
+reaches with 396.8 ps of slew. The two cells that the pass moved to SLVT
+are clock buffers on that path's launch, ``flow_group_delay_43`` and
+``flow_register_delay_0``, the second ahead of every top register.
+
+5 Open
 ======
 
-- The trial's detailed route and extraction.
-- The top's registers still spread over 109 ps on the estimate of global
-  routing, set by the depth of the trees below the cloned gates, which the
-  balance of record ``rbu_top_clock_5`` evens out only at one buffer's
-  step.
+- The top's registers still spread over 103.5 ps, and 83 port registers lie
+  outside 44.4 ps of their mean. The trees below the cloned gates differ
+  in depth, which the balance of record ``rbu_top_clock_5`` evens out
+  only at one buffer's step.
+- The slices' Liberty views carry no slew limit on their inputs. On
+  route 11's final extraction the 6,056 slice input pins (clock pins
+  aside) reached the slices with a median slew of 194.5 ps at SS, 364.5
+  ps at the 90th percentile and 851.0 ps at most, while the views' scalar
+  setup and hold values were taken at the slew of the slice's driving
+  cell (BUFx4). Signoff's slew check does not see these pins. The flat
+  setup miss of route 11 (-94.3 ps, ``make flat-sta``) lies on such a pin,
+  from ``u_crossbar/select_bus1[7]`` into slice 7's ray queue with 306 ps
+  at the pin.
 - The second ECO round's DRT-1231. Routing again every net whose M1 to M3
   wires lay over a changed net's cell (2,793 nets over 481 cells, commit
   440f003, reverted in bea8433) did not help in route 11: the same pin had
