@@ -140,22 +140,50 @@ reaches with 396.8 ps of slew. The two cells that the pass moved to SLVT
 are clock buffers on that path's launch, ``flow_group_delay_43`` and
 ``flow_register_delay_0``, the second ahead of every top register.
 
-5 Open
+5 Slice Input Slew Limit, Placement Trial
+=========================================
+
+The slices' Liberty views carry no slew limit on their inputs. On route
+11's final extraction (``6_final.spef``, SS) the 6,056 slice input pins,
+clock pins aside, saw a median slew of 194.5 ps, 364.5 ps at the 90th
+percentile and 851.0 ps at most, while the views' scalar setup and hold
+values were taken at the slew of the slice's driving cell (BUFx4, about
+20 ps). Signoff's slew check does not see these pins. Route 11's flat
+setup miss (-94.3 ps, ``make flat-sta``) lies on such a pin, from
+``u_crossbar/select_bus1[7]`` into slice 7's ray queue: an OA21x2 drives
+55.7 fF with 306 ps of slew, and slice 7's input hold buffer behind the
+pin then takes 371 ps.
+
+The first cell behind a slice input, a BUFx2 at 1.4 to 2.9 fF, takes 29.9
+to 35.2 ps at 20 ps of input slew at SS and about 50 ps at 100 ps (the
+kit's table), so a limit of 100 ps keeps the view within about 20 ps of
+the flat timing. The trial copied the slice's three views, gave every
+data input (756 pins, the clock aside) ``max_transition : 100.0``, and
+placed the top from this run's floorplan with them, on 4 threads:
+
+=======================================  ================  ================
+Figure                                   This run          With the limit
+=======================================  ================  ================
+Placement area (GPL-1014)                6,687.9 um2       7,313.0 um2
+Repair buffers, resize stage             618               1,059
+Cells after placement                    43,277            48,858
+Setup WNS, placement, ideal clock        +11.2 ps          +12.3 ps
+Slew violations, placement estimate      0                 0
+=======================================  ================  ================
+
+``flow/lib/abstract.tcl`` now writes the limit into each view (FLW-0993;
+FLW-0992 stops the stage when it finds no input pin, which a view without
+inputs was seen to do).
+
+6 Open
 ======
 
 - The top's registers still spread over 103.5 ps, and 83 port registers lie
   outside 44.4 ps of their mean. The trees below the cloned gates differ
   in depth, which the balance of record ``rbu_top_clock_5`` evens out
   only at one buffer's step.
-- The slices' Liberty views carry no slew limit on their inputs. On
-  route 11's final extraction the 6,056 slice input pins (clock pins
-  aside) reached the slices with a median slew of 194.5 ps at SS, 364.5
-  ps at the 90th percentile and 851.0 ps at most, while the views' scalar
-  setup and hold values were taken at the slew of the slice's driving
-  cell (BUFx4). Signoff's slew check does not see these pins. The flat
-  setup miss of route 11 (-94.3 ps, ``make flat-sta``) lies on such a pin,
-  from ``u_crossbar/select_bus1[7]`` into slice 7's ray queue with 306 ps
-  at the pin.
+- The slice input slews on a routed top: the limit of section 5 is not yet
+  through a route.
 - The second ECO round's DRT-1231. Routing again every net whose M1 to M3
   wires lay over a changed net's cell (2,793 nets over 481 cells, commit
   440f003, reverted in bea8433) did not help in route 11: the same pin had

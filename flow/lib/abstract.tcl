@@ -62,6 +62,47 @@ if {!$built} {
   close $channel
   utl::info FLW 910 "Zeroed $zeroed clock tree path values in $view."
 }
+# Slew limit on the data inputs
+# The view's setup and hold values are scalars, taken at the slew of the
+# SDC's driving cell (BUFx4, about 20 ps). With no limit in the view the
+# top's repair and signoff let any slew through: on top route 11's final
+# extraction the slice inputs saw 194.5 ps at SS on the median and up to
+# 851.0 ps, and the flat setup miss (-94.3 ps) lay on such a pin. The first
+# cell behind an input, a BUFx2 at 1.4 to 2.9 fF, takes 29.9 to 35.2 ps at
+# 20 ps of input slew at SS and about 50 ps at 100 ps (the kit's table), so
+# 100 ps keeps the view within about 20 ps of the flat timing. On a top
+# placement trial the limit cost 1,059 repair buffers against 618 (record
+# rbu_top_place_6).
+set limited 0
+set clock_ports {}
+foreach clock [all_clocks] {
+  foreach source [get_property $clock sources] {
+    lappend clock_ports [get_full_name $source]
+  }
+}
+set channel [open $view]
+set lines [split [read $channel] "\n"]
+close $channel
+set text {}
+for {set index 0} {$index < [llength $lines]} {incr index} {
+  set line [lindex $lines $index]
+  lappend text $line
+  if {[regexp {^(\s*)pin\("?([^")]+)"?\)\s*\{} $line -> indent name]
+      && [string match *direction*input* [lindex $lines [expr {$index + 1}]]]
+      && $name ni $clock_ports} {
+    lappend text [lindex $lines [expr {$index + 1}]] "$indent  max_transition : 100.0;"
+    incr index
+    incr limited
+  }
+}
+if {$limited == 0} {
+  utl::error FLW 992 "No input pin found for a slew limit in $view."
+}
+set channel [open $view w]
+puts -nonewline $channel [join $text "\n"]
+close $channel
+utl::info FLW 993 "Slew limit of 100 ps on $limited input pins of $view."
+
 # Mean register arrival below the clock pin, for the top's tree
 set channel [open $out/$::env(DESIGN_NAME)_$corner.latency w]
 puts $channel [format "%.2f" [mean_clock_arrival clk]]
