@@ -39,7 +39,8 @@ Record                 Level  Stage reached       Cells   WNS (ps)  TNS (ps)  Ho
 ``rbu_top_route_8``    top    detailed route      -       -         -         -          7         0    -
 ``rbu_top_route_9``    top    ECO, GDS, signoff   55,142  -1895.2   -164,800  -6.1       34        108  8,169
 ``rbu_top_route_10``   top    ECO, GDS, signoff   53,910  +0.8      0         -9.1       34        183  8,069
-``rbu_top_route_11``   top    detailed route      -       -         -         -          28        2    -
+``rbu_top_route_11``   top    ECO, GDS, signoff   53,156  +2.4      0         -15.6      28        2    7,996
+``rbu_top_place_6``    top    detailed route      -       -50.3     -         -35.0      9         0    -
 =====================  =====  ==================  ======  ========  ========  =========  ========  ===  ==========
 
 Area is standard-cell area without the SRAMs or slices. Overflow is the
@@ -75,10 +76,15 @@ route 9's stages up to the route and runs the ECO again with setup
 sizing and without the slew buffering. Its DRC column is the second ECO
 round's route of every net, in the congested spine below the channel
 between the third and fourth columns (record ``rbu_top_route_10``).
-Top route 11 carries the clock changes of record ``rbu_top_clock_5`` and
-was read to its route stage's extraction, where the slice clock pins came
-at 241.2 to 253.7 ps and the top's registers at 473.5 to 596.1 ps (record
-``rbu_top_route_11``).
+Top route 11 carries the clock changes of record ``rbu_top_clock_5``. Its
+hold ECO's second round was stopped by hand after its route of the changed
+nets stopped on DRT-1231, and the final stage was made from the first
+round's database. Its DRC column is the first round's route, whose one M6
+short into slice 6 also fails LVS (record ``rbu_top_route_11``).
+``rbu_top_place_6`` is a trial of a lower placement density and a length
+limit on the clock tree's nets, run through ORFS in a folder of its own to
+the ECO stage's extraction: its slack is that of the threshold-voltage
+pass on the route stage's extraction, before any hold buffer.
 
 2 Other records
 ===============

@@ -1,6 +1,6 @@
-=======================================================
-Top Route Run 11: Clock Tree Layers, to the Route Stage
-=======================================================
+=====================================================
+Top Route Run 11: Clock Tree Layers, ECO and Signoff
+=====================================================
 
 1 Run
 =====
@@ -13,10 +13,12 @@ started by ``make final-rbu_top`` at commit f778bba on 8 threads from
 route 10's placement. The slice went through its ECO, final and abstract
 stages again and wrote its database and views out unchanged in content,
 and its signoff run was repeated on the new GDS (SIGNOFF PASS, 28 checks,
-figures unchanged). This record covers the tree stage, the route stage
-and the clock on the route stage's extraction, and the hold ECO's first
-round up to its route. The rest of the ECO stage, the final stage and
-signoff were not reached.
+figures unchanged). The run was stopped in the hold ECO's first round and
+resumed the next day by ``make final-rbu_top`` at commit ed11fc6, which
+ran the ECO stage again from the route stage (section 4). The second
+round was stopped by hand, the final stage was made from the first
+round's database (section 5), and the top was signed off with
+``--record`` (section 6).
 
 2 Tree Stage and Global Route
 =============================
@@ -108,12 +110,108 @@ The round's route of every net reached 36,802 and then 6,492 violations
 in its first two passes, and the run was stopped there, so the round's
 figures after its route were not reached.
 
-4 Open
+4 Hold ECO
+==========
+
+The resumed ECO stage read setup at SS and hold at FF on the route
+stage's extraction as before (section 3). Its first round sized 26 cells
+for setup and 38 drivers for slew, put in 1,799 hold buffers and routed
+every net again, to 2 violations after 27 passes in 47 min 20 s, the M6
+short of the route stage (section 3)::
+
+    [INFO DRT-0199]   Number of violations = 36802.   (then 6,492, 5,195, 409, 64, 6, 6, 2, ... 2)
+    [WARNING FLW-0966] Hold ECO route left 2 violations (5_eco_hold_drc.rpt).
+    [INFO FLW-0960] After hold ECO round 1, slow: hold 0.2 ps, 1 endpoints below 2.0 ps; setup 1.8 ps.
+    [INFO FLW-0960] After hold ECO round 1, fast: hold -15.1 ps, 70 endpoints below 2.0 ps; setup 118.2 ps.
+
+The round's extraction was timed by hand at FF in func against the route
+stage's (every endpoint below 40 ps of slack). Of the 19 endpoints still
+under 0 ps, 15 are the L1 port register's inputs, and most are where they
+were before the round: ``u_fetch/port_data[374]`` went from -15.6 to -15.1
+ps. On that path the input delay counts from the core's mean clock
+arrival (303.3 ps at FF), and the port register's clock comes at 370.7 ps,
+67 ps later, three hold buffers notwithstanding.
+
+The second round ran with commit 440f003, which routed again every net
+with an M1 to M3 wire over a cell of a changed net: 118 changed nets and
+2,793 more over 481 cells. The router still found no access point at the
+pin of routes 9 and 10::
+
+    [INFO FLW-0962] Hold ECO round 2: 47 cells inserted (BUFx2_ASAP7_75t_R 47), 12 cells resized.
+    [INFO FLW-0986] Hold ECO: 2793 more nets routed again, whose wires lay over 481 cells of the changed nets.
+    [ERROR DRT-1231] Pin u_lanes/u_port_fifo_1/store\[0\]\[835\]$_DFFE_PP_/D does not have access point
+    [WARNING FLW-0965] No access point at u_lanes/u_port_fifo_1/store\[0\]\[835\]$_DFFE_PP_/D: every net is routed again (53058 wires removed).
+
+The route of every net that followed went from 41,987 to 11,921 and
+10,798 violations in its first three passes (the first round's: 36,802,
+6,492, 5,195) and was stopped there. Commit 440f003 was reverted
+(bea8433), and the flow now abandons such a round and keeps the first
+round's database (``FLOW_ECO_HOLD_FALLBACK = keep``, commit 59a8105).
+
+5 Final Stage
+=============
+
+Stopping the second round's make removed ``5_route.odb``, which held the
+first round's database; it was put back from a byte-identical copy taken
+before the stop. The final stage was then made by the flow's own ORFS
+targets on the build folder (``do-5_route.sdc do-finish do-gds``, 8
+threads), as ``make`` would have made it after a round kept by
+``FLOW_ECO_HOLD_FALLBACK = keep``. The stage sums of the build folder
+were not rewritten, so the next ``make`` makes the ECO and final stages
+again.
+
+6 Signoff
+=========
+
+``signoff run signoff/rbu_top.toml -j 8 --out build/signoff/rbu_top
+--record`` (52 min)::
+
+    SIGNOFF FAIL rbu_top (not signed off): 22 passed; failed: routing, drc, lvs; open: slack, clocks, electrical, goals
+
+===================================  ==================  ==================
+Figure (signoff)                     Route 10            Route 11
+===================================  ==================  ==================
+setup, worst at SS                   +0.8 ps             +2.4 ps
+hold at FF, func                     -9.1 ps, 170        -15.6 ps, 19
+hold in shift, SS and TT             pass                -8.4 and -4.9 ps
+port skew at SS                      89.8 ps, 189 over   70.8 ps, 21 over
+clock pin slew at TT                 68.1 ps, 1 pin      99.4 ps, 1 pin
+slew pins at SS                      61                  75
+LVS and routing shorts               0                   1 (VDD, net1439)
+routing markers                      2 (M6 spacing)      2 (the M6 short)
+kit's DRC deck                       4 (M6.S.1)          0
+standard-cell area                   8,068.8 um2         7,995.9 um2
+===================================  ==================  ==================
+
+The drc check fails only on its pending row, which no marker matches any
+more; the row is removed. The short is the route stage's (section 3). The
+latest port register is ``u_lanes/u_port_fifo_0/out_data[245]`` at 552.9
+ps against the mean 482.1 ps at SS, and its clock pin also has the slew
+of 99.4 ps at TT, at the spine's east end. The worst slew pin is
+``hold25751/A`` (445.8 ps at SS) on a net from an L1 port. The recorded
+power figure went from 30.6 to 153.3 mW: signoff now adds the 15.35 mW of
+each slice's own run, as its note says.
+
+``make flat-sta`` on the final stage: setup -94.3 ps at SS in func (117
+endpoints), from ``u_crossbar/select_bus1[7]`` into slice 7's ray queue,
+where an OA21x2 drives 55.7 fF to the slice pin with 306 ps of slew and
+the slice's input hold buffer then takes 371 ps (record
+``rbu_top_place_6``, section 5); hold -16.7 ps in func and -45.0 ps in
+shift; insertion 594.5 ps and skew 159.5 ps. ``make targets`` was stopped
+after its clock step to free the build folder for the next run; its
+utilization, channels, SLVT (top 18.2%) and gating steps passed, and its
+clock step gave the slice clock pins at 240.9 to 251.9 ps, the top's
+registers at 473.6 to 594.5 ps (mean 513.6 ps), insertion 594.5 ps
+against 590 ps and skew 159.5 ps against 100 ps, from slice 4's SRAM
+clock (435.0 ps) to ``u_fetch/column_desc[1377]``.
+
+7 Open
 ======
 
-- The rest of the ECO stage, the final stage and signoff of this run.
-- The trunk's wire model on the layers it takes, and a balance on it.
-- The L1 port register's inputs, now the worst setup path.
 - The congestion at the foot of the channel between the third and fourth
-  columns (record ``rbu_top_route_10``), where this run's two router
-  violations lie too.
+  columns, and the clock's long nets through it: record
+  ``rbu_top_place_6`` tried a lower placement density and a length limit
+  on the tree's nets, which routed with no violation.
+- The second ECO round's DRT-1231 on the port FIFO flop's pin.
+- The L1 port register's late clock, which sets the hold misses at FF.
+- The trunk's wire model (section 3).

@@ -104,16 +104,34 @@ gives the release run's figures.
   to M7 with a wire model to match, and its registers are balanced to the
   centre of the slices' clock window, with one-register gates delayed
   (record `rbu_top_clock_5`). The hold ECO sizes up the drivers of nets
-  over the slew limit (commit 3b2609d). Top route 11 carries both and was
-  read at its route stage only (record `rbu_top_route_11`). On that
-  extraction the slice clock pins came at 241.2 to 253.7 ps (route 9:
-  324.2 to 332.6 ps) and the top's registers at 473.5 to 596.1 ps (473.2
-  to 653.8 ps). The port registers over their skew limit fell from 277 to
-  90. The trunk now runs 30 to 44 ps faster than its model, so the slices'
-  registers come ahead of the top's. Its run was stopped in the hold
-  ECO's first route, so its final stage and signoff were not reached.
-- The slice's signoff run was repeated on its present GDS with `--record`
-  (SIGNOFF PASS, 28 checks, figures unchanged).
+  over the slew limit (commit 3b2609d).
+- **Top route 11** (record `rbu_top_route_11`, `make final-rbu_top` at
+  commit f778bba, its ECO stage made again at ed11fc6) carries both. Its
+  hold ECO's second round stopped on DRT-1231 again and was stopped by
+  hand; the final stage was made from the first round's database. Its
+  signoff run (`--record`) gives SIGNOFF FAIL with 22 checks passed: setup
+  passes (+2.4 ps at SS); hold misses by 15.6 ps at FF on 19 endpoints,
+  mostly the L1 port register, whose clock comes 67 ps after the mean
+  arrival that its port delay counts from; port skew is 70.8 ps with 21
+  registers over (route 10: 89.8 ps, 189); 75 pins miss the slew limit and
+  one clock pin the TT clock slew; the kit's DRC deck finds no marker; one
+  M6 short into slice 6, left from the route stage, fails LVS and routing.
+  Flat, insertion came to 594.5 ps (route 10: 650.6 ps) and skew to 159.5
+  ps (175.2 ps), and setup misses by 94.3 ps on a slice input that the
+  crossbar reaches with 306 ps of slew.
+- **Flow changes after route 11** (record `rbu_top_place_6`). The top
+  places at a density of 0.40 (was 0.60), which spreads the port FIFOs out
+  of the congested foot of the channel between the third and fourth
+  columns; the clock tree builder's nets are buffered at 70 um; the hold
+  ECO abandons a second round whose route stops on DRT-1231 and keeps the
+  first round's database; and the slices' Liberty views carry a 100 ps
+  slew limit on their data inputs, within which their scalar setup and
+  hold values stay within about 20 ps of the flat timing. A trial of the first two to the route stage's extraction gave
+  a global route overflow of 9 (route 11: 28), a detailed route with no
+  violation (2), and the top's registers at 471.0 to 574.5 ps (473.5 to
+  596.1 ps).
+- Top route 12 carries all four; it was started by `make` and had not
+  reached its signoff when this text was written.
 - The top is still not signed off.
 
 ## Targets
