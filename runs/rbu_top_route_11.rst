@@ -160,6 +160,13 @@ threads), as ``make`` would have made it after a round kept by
 were not rewritten, so the next ``make`` makes the ECO and final stages
 again.
 
+The picture is route 11's final database, drawn by ``flow/lib/report.tcl``
+and ``flow/lib/picture.py`` (flops blue, logic green, buffers orange). The
+port FIFOs form the dense block east of the channel between the third and
+fourth columns, x 410 to 530 um.
+
+.. image:: rbu_top_route_11.png
+
 6 Signoff
 =========
 
