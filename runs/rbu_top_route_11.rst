@@ -162,8 +162,8 @@ again.
 
 The picture is route 11's final database, drawn by ``flow/lib/report.tcl``
 and ``flow/lib/picture.py`` (flops blue, logic green, buffers orange). The
-port FIFOs form the dense block east of the channel between the third and
-fourth columns, x 410 to 530 um.
+port FIFOs form the dense block in the spine from the foot of the channel
+between the third and fourth columns eastwards, x 410 to 530 um.
 
 .. image:: rbu_top_route_11.png
 
