@@ -1,0 +1,55 @@
+=========================================================
+Top Route Run 12: Spine Density, Tree Net Length, Slews
+=========================================================
+
+1 Run
+=====
+
+Route 12 carries the changes of record ``rbu_top_place_6``: placement at a
+density of 0.40, the tree builder's nets buffered at 70 um, a 100 ps slew
+limit on the slices' data inputs in their Liberty views, and the hold
+ECO's fallback that keeps the first round's database. It was started by
+``make final-rbu_slice abstract-rbu_slice`` and ``make final-rbu_top`` at
+commit 8c6452c on 8 threads.
+
+The slice went through its ECO, final and abstract stages again, because
+``flow/lib/eco_hold.tcl`` had changed. Its LEF and latency files came out
+unchanged, and each Liberty view differs from the one before only by the
+756 ``max_transition : 100.0;`` lines. Its GDS was written anew, so the
+slice's signoff was repeated with ``--record``: SIGNOFF PASS, 28 checks,
+with the recorded figures unchanged. The top went through from its
+floorplan, because the views changed.
+
+2 Placement, Tree and Global Route
+==================================
+
+The placement repeated the trial of record ``rbu_top_place_6``, section 5,
+exactly (placement area 7,312.95 um2, 1,059 repair buffers). At the tree
+stage the long-net repair put 7 buffers on the built trees' nets, and the
+balance kept one delay buffer ahead of the top's registers::
+
+    [INFO FLW-0988] Clock nets over 70 um: 7 buffers; 9 trunk nets kept.
+    [INFO FLW-0917] Top registers at 492.0 ps, slice registers at 483.0 ps, 1 delay buffers at the top.
+    [INFO RSZ-0032] Inserted 8105 hold buffers.
+
+=======================================  ==========  ==========  ==========
+Figure                                   Route 11    Trial       Route 12
+=======================================  ==========  ==========  ==========
+Tree stage hold buffers                  7,761       7,903       8,105
+Global route overflow, final             28          9           22
+Global route setup repair, final WNS     -66.1 ps    -9.4 ps     -121.6 ps
+=======================================  ==========  ==========  ==========
+
+The trial is section 3 of record ``rbu_top_place_6``, without the slew
+limit. The overflow lies again at the feet of the channel between the
+third and fourth columns (x 401 to 446 um, y 102 to 181 um). The global
+route's worst setup path ends at the L1 port register,
+``u_fetch/port_data[322]``, as in route 11, where the same kind of path
+(``u_fetch/port_data[242]``, -66.1 ps at global route) passed by 166.3 ps
+on the route stage's extraction (record ``rbu_top_route_11``); this run's
+was not yet read on an extraction.
+
+3 Open
+======
+
+- The detailed route, the ECO, the final stage and signoff of this run.
