@@ -219,6 +219,16 @@ clock (435.0 ps) to ``u_fetch/column_desc[1377]``.
   columns, and the clock's long nets through it: record
   ``rbu_top_place_6`` tried a lower placement density and a length limit
   on the tree's nets, which routed with no violation.
+- The L1 wires. On the first round's routed database 329 of the 580 nets
+  of the north pins (the L1 port and the port's tie-offs) run at least 95
+  um on M7, straight down their track over the upper slices; the other 251
+  come down the channels on M5 and detour through the spine, as
+  ``l1_rsp_data[247]`` does, 228.6 um from its pin at x 242.4 um to a load
+  103 um below it, whose input then sees 445.8 ps of slew at SS. Pins on
+  the M7 tracks that ``flow/rbu_top/strap_tracks.tcl`` obstructs are as
+  many among the straight nets (38) as among the others (37), so that
+  obstruction is not the cause; the cause was not found. South pins: 96 of
+  148 run straight, and 45 of the others lie at x 250 to 300 um.
 - The second ECO round's DRT-1231 on the port FIFO flop's pin.
 - The L1 port register's late clock, which sets the hold misses at FF.
 - The trunk's wire model (section 3).
