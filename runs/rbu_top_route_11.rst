@@ -220,7 +220,7 @@ clock (435.0 ps) to ``u_fetch/column_desc[1377]``.
   ``rbu_top_place_6`` tried a lower placement density and a length limit
   on the tree's nets, which routed with no violation.
 - The L1 wires. On the first round's routed database 329 of the 580 nets
-  of the north pins (the L1 port and the port's tie-offs) run at least 95
+  of the L1 port, whose pins lie on the north edge, run at least 95
   um on M7, straight down their track over the upper slices; the other 251
   come down the channels on M5 and detour through the spine, as
   ``l1_rsp_data[247]`` does, 228.6 um from its pin at x 242.4 um to a load
