@@ -224,11 +224,13 @@ clock (435.0 ps) to ``u_fetch/column_desc[1377]``.
   um on M7, straight down their track over the upper slices; the other 251
   come down the channels on M5 and detour through the spine, as
   ``l1_rsp_data[247]`` does, 228.6 um from its pin at x 242.4 um to a load
-  103 um below it, whose input then sees 445.8 ps of slew at SS. Pins on
-  the M7 tracks that ``flow/rbu_top/strap_tracks.tcl`` obstructs are as
-  many among the straight nets (38) as among the others (37), so that
-  obstruction is not the cause; the cause was not found. South pins: 96 of
-  148 run straight, and 45 of the others lie at x 250 to 300 um.
+  103 um below it, whose input then sees 445.8 ps of slew at SS. That
+  pin's track is one that ``flow/rbu_top/strap_tracks.tcl`` obstructs over
+  the upper slices (x 242.16 to 242.83 um, y 178.74 to 279.18 um), and 17
+  of the 251 pins lie on such tracks, which ``flow/rbu_top/edge_pins.tcl``
+  does not avoid; why the other 234 leave their tracks was not found. South
+  pins: 96 of 148 run straight, and 45 of the others lie at x 250 to 300
+  um.
 - The second ECO round's DRT-1231 on the port FIFO flop's pin.
 - The L1 port register's late clock, which sets the hold misses at FF.
 - The trunk's wire model (section 3).
