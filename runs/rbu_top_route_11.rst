@@ -130,7 +130,14 @@ under 0 ps, 15 are the L1 port register's inputs, and most are where they
 were before the round: ``u_fetch/port_data[374]`` went from -15.6 to -15.1
 ps. On that path the input delay counts from the core's mean clock
 arrival (303.3 ps at FF), and the port register's clock comes at 370.7 ps,
-67 ps later, three hold buffers notwithstanding.
+67 ps later. Its path has the same cells before and after the round (three
+hold buffers from the earlier stages and the input buffer): the round
+added nothing there, although its repair reported every endpoint at 2.0
+ps or more at its end::
+
+    final |       0 |     434 |            0 |    +0.1% |   2.003 |   0.000 | u_lanes/u_port_fifo_1/store[0][5]$_DFFE_PP_/SI
+
+Why the repair passed over these endpoints was not found.
 
 The second round ran with commit 440f003, which routed again every net
 with an M1 to M3 wire over a cell of a changed net: 118 changed nets and
