@@ -137,7 +137,14 @@ ps or more at its end::
 
     final |       0 |     434 |            0 |    +0.1% |   2.003 |   0.000 | u_lanes/u_port_fifo_1/store[0][5]$_DFFE_PP_/SI
 
-Why the repair passed over these endpoints was not found.
+Why the repair passed over these endpoints was not found. One candidate,
+not checked: the ECO's own timing put setup at SS on the L1 port
+register's inputs at -46.7 ps (section 3), where a separate reading of the
+same extraction gave ``u_fetch/port_data[242]`` +166.3 ps, and a hold
+repair that holds setup 20 ps clear would add no delay on a path it sees
+failing setup. The two readings differ in the order in which they read
+the constraints, the parasitics and the propagated clock, which sets the
+mean arrival that the port delays count from.
 
 The second round ran with commit 440f003, which routed again every net
 with an M1 to M3 wire over a cell of a changed net: 118 changed nets and
