@@ -137,14 +137,13 @@ ps or more at its end::
 
     final |       0 |     434 |            0 |    +0.1% |   2.003 |   0.000 | u_lanes/u_port_fifo_1/store[0][5]$_DFFE_PP_/SI
 
-Why the repair passed over these endpoints was not found. One candidate,
-not checked: the ECO's own timing put setup at SS on the L1 port
-register's inputs at -46.7 ps (section 3), where a separate reading of the
-same extraction gave ``u_fetch/port_data[242]`` +166.3 ps, and a hold
-repair that holds setup 20 ps clear would add no delay on a path it sees
-failing setup. The two readings differ in the order in which they read
-the constraints, the parasitics and the propagated clock, which sets the
-mean arrival that the port delays count from.
+Why the repair passed over these endpoints was not found. The setup
+margin does not explain it: read in the ECO's order (extraction, then
+constraints, then the propagated clock) on the round's input database,
+the path into ``u_fetch/port_data[374]`` has +185.4 ps of setup at SS.
+The L1 port register's worst setup path, into ``u_fetch/port_data[328]``
+(-46.7 ps), spends 111.2 ps on its port's own net, one of the L1 wires
+that leave their track (section 7).
 
 The second round ran with commit 440f003, which routed again every net
 with an M1 to M3 wire over a cell of a changed net: 118 changed nets and
