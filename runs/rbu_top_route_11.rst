@@ -137,8 +137,15 @@ ps or more at its end::
 
     final |       0 |     434 |            0 |    +0.1% |   2.003 |   0.000 | u_lanes/u_port_fifo_1/store[0][5]$_DFFE_PP_/SI
 
-Why the repair passed over these endpoints was not found. The setup
-margin does not explain it: read in the ECO's order (extraction, then
+Why the round left these endpoints was not found. The hold repair alone,
+run again by hand on the round's input database and extraction with the
+flow's margins (2 ps hold, 20 ps setup), but without the setup and slew
+sizing that come before it in the round, found the same 787 endpoints,
+put in 433 buffers and left ``u_fetch/port_data[374]`` at +8.9 ps in its
+own view; the same with the extraction read again after
+``global_route -start_incremental`` gave the same. Which step of the
+flow's round lost that repair was not found. The setup margin does not
+explain it either: read in the ECO's order (extraction, then
 constraints, then the propagated clock) on the round's input database,
 the path into ``u_fetch/port_data[374]`` has +185.4 ps of setup at SS.
 The L1 port register's worst setup path, into ``u_fetch/port_data[328]``
