@@ -49,7 +49,49 @@ route's worst setup path ends at the L1 port register,
 on the route stage's extraction (record ``rbu_top_route_11``); this run's
 was not yet read on an extraction.
 
-3 Open
+3 Detailed Route and Extraction
+===============================
+
+The detailed route ended with no violation (route 11: 2) and wrote its
+database at 06:11, about 54 min after the global route::
+
+    [INFO DRT-0199]   Number of violations = 32917.   (then 4,822, 3,622, 174, 23, 1, 1, 0)
+
+The ECO stage's threshold-voltage pass read the route stage's extraction::
+
+    [INFO FLW-0940] ECO start: setup -121.4 ps, hold -16.0 ps, margin 10.0 ps.
+    [WARNING FLW-0941] No cell left to swap on the path to u_slice_3/ray_data[56] (-91.3 ps).
+    [INFO FLW-0942] ECO end: 2 cells to SLVT, 0 undone; setup -78.2 ps, hold -15.1 ps.
+
+Hold at FF before any hold buffer is -16.0 ps (route 11: -53.9 ps; the
+trial: -35.0 ps). Setup at SS is worse than in route 11 (-96.8 ps) and in
+the trial (-101.2 ps); the worst paths run from the crossbar into slice
+3's ray inputs, as in the trial, and were not read further.
+
+The clock was read on the same extraction by the tree walk of record
+``rbu_top_clock_5`` (SS, func):
+
+=======================================  ================  ================  ================
+Figure (SS, func, extracted, ps)         Route 11          Trial             Route 12
+=======================================  ================  ================  ================
+slice clock pins                         241.2 to 253.7    231.7 to 245.8    233.8 to 245.3
+top registers                            473.5 to 596.1    471.0 to 574.5    471.4 to 571.5
+  standard deviation                     23.8              17.5              17.2
+  99th percentile                        580.3             552.8             557.8
+port registers from their mean           -28.1, +82.2      -28.7, +68.7      -27.8, +68.4
+port registers over 44.4 ps              90                83                91
+=======================================  ================  ================  ================
+
+The make went on into the hold ECO's first round, which the end of the
+session stopped. The build folder holds the route stage and the ECO
+stage's extraction; the next ``make final-rbu_top`` makes the ECO stage
+again from there.
+
+4 Open
 ======
 
-- The detailed route, the ECO, the final stage and signoff of this run.
+- The ECO, the final stage and signoff of this run.
+- Setup at SS into the slices' ray inputs (-78.2 ps after the threshold
+  pass).
+- The top's clock spread (100.1 ps) and the port registers over their
+  limit (91).

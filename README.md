@@ -130,8 +130,13 @@ gives the release run's figures.
   a global route overflow of 9 (route 11: 28), a detailed route with no
   violation (2), and the top's registers at 471.0 to 574.5 ps (473.5 to
   596.1 ps).
-- Top route 12 carries all four; it was started by `make` and had not
-  reached its signoff when this text was written.
+- Top route 12 (record `rbu_top_route_12`, `make` at commit 8c6452c)
+  carries all four. Its detailed route ended with no violation. On the
+  route stage's extraction hold at FF is -16.0 ps before any hold buffer
+  (route 11: -53.9 ps), setup at SS is -78.2 ps after the threshold-
+  voltage pass, on the crossbar's paths into slice 3, and the top's
+  registers lie at 471.4 to 571.5 ps. Its ECO stage, final stage and
+  signoff were not reached.
 - The top is still not signed off.
 
 ## Targets
