@@ -82,8 +82,21 @@ port registers from their mean           -28.1, +82.2      -28.7, +68.7      -27
 port registers over 44.4 ps              90                83                91
 =======================================  ================  ================  ================
 
-The make went on into the hold ECO's first round, which the end of the
-session stopped. The build folder holds the route stage and the ECO
+The extraction was also read for slew at SS (``report_check_types
+-max_slew``): 234 pins are over their limit, 2 of them slice inputs at
+their new 100 ps (``u_slice_3/ray_data[23]`` at 110.0 ps) and the others
+over 320 ps, 101 in the crossbar and 56 in the fetch unit. The worst,
+``place29258/A`` at 646.4 ps, hangs on a 270 um net from a placement
+repair buffer (BUFx3 at x 363 um) to two loads at x 479 um, about 150 um
+apart on their pins' box. The hold ECO's first round read::
+
+    [INFO FLW-0960] Before hold ECO round 1, fast: hold -30.4 ps, 341 endpoints below 2.0 ps; setup 130.6 ps.
+    [INFO FLW-0975] After setup sizing round 1: worst setup 8.6 ps on the estimate of the changed nets.
+    [INFO FLW-0981] After slew sizing round 1: 204 pins over the slew limit on the estimate.
+    [INFO FLW-0962] Hold ECO round 1: 399 cells inserted (BUFx2_ASAP7_75t_R 399), 160 cells resized.
+
+The make went on into that round's route of every net, which was stopped
+at the end of the session. The build folder holds the route stage and the ECO
 stage's extraction; the next ``make final-rbu_top`` makes the ECO stage
 again from there.
 
@@ -95,3 +108,5 @@ again from there.
   pass).
 - The top's clock spread (100.1 ps) and the port registers over their
   limit (91).
+- Slew: 234 pins at the route stage, most on nets that the router took far
+  longer than their pins' box.
