@@ -96,7 +96,7 @@ apart on their pins' box. The hold ECO's first round read::
     [INFO FLW-0962] Hold ECO round 1: 399 cells inserted (BUFx2_ASAP7_75t_R 399), 160 cells resized.
 
 The make went on into that round's route of every net, which was stopped
-at the end of the session. The build folder holds the route stage and the ECO
+by hand after its first pass (32,959 violations) to end the session. The build folder holds the route stage and the ECO
 stage's extraction; the next ``make final-rbu_top`` makes the ECO stage
 again from there.
 
