@@ -402,16 +402,52 @@ set fallback [expr {[info exists ::env(FLOW_ECO_HOLD_FALLBACK)] ? $::env(FLOW_EC
 if {$fallback ni {all keep}} {
   utl::error FLW 990 "FLOW_ECO_HOLD_FALLBACK is '$fallback', not all or keep."
 }
-proc eco_detailed_route {arguments} {
-  global reroute fallback round
-  utl::teeStringBegin
-  set failed [catch {detailed_route {*}$arguments} message]
-  set log [utl::teeStringEnd]
-  if {!$failed} {
-    return
+# FLOW_ECO_HOLD_ACCESS_RETRIES: before that, the net on the pin without an
+# access point loses its wire and the route of the changed nets runs again,
+# up to this many times, each time on a new pin. Such a net was not touched
+# by the ECO; routed again from its guide, the router finds the pin's
+# access anew. 0: no retry.
+set access_retries [expr {[info exists ::env(FLOW_ECO_HOLD_ACCESS_RETRIES)] ? $::env(FLOW_ECO_HOLD_ACCESS_RETRIES) : 0}]
+if {![string is integer -strict $access_retries] || $access_retries < 0} {
+  utl::error FLW 994 "FLOW_ECO_HOLD_ACCESS_RETRIES is '$access_retries', not a count."
+}
+
+# The net on a pin as the router names it: instance path and terminal,
+# with the netlist's escapes or without them
+proc eco_access_net {pin} {
+  set block [ord::get_db_block]
+  foreach name [list $pin [string map {\\ {}} $pin]] {
+    set iterm [$block findITerm $name]
+    if {$iterm ne "NULL"} {
+      return [$iterm getNet]
+    }
   }
-  if {$reroute eq "all" || ![regexp {Pin (\S+) does not have access point} $log -> pin]} {
-    error $message
+  utl::error FLW 995 "No access point at $pin: the pin is not in the database."
+}
+
+proc eco_detailed_route {arguments} {
+  global reroute fallback round access_retries
+  set tried [dict create]
+  while 1 {
+    utl::teeStringBegin
+    set failed [catch {detailed_route {*}$arguments} message]
+    set log [utl::teeStringEnd]
+    if {!$failed} {
+      return
+    }
+    if {$reroute eq "all" || ![regexp {Pin (\S+) does not have access point} $log -> pin]} {
+      error $message
+    }
+    if {[dict size $tried] >= $access_retries || [dict exists $tried $pin]} {
+      break
+    }
+    dict set tried $pin 1
+    set net [eco_access_net $pin]
+    if {$net eq "NULL" || [$net getWire] eq "NULL"} {
+      break
+    }
+    odb::dbWire_destroy [$net getWire]
+    utl::warn FLW 996 "No access point at $pin: net [$net getName] loses its wire and the changed nets are routed again (try [dict size $tried] of $access_retries)."
   }
   if {$fallback eq "keep" && $round > 1} {
     utl::warn FLW 991 "No access point at $pin: hold ECO round $round abandoned, the database of round [expr {$round - 1}] stands."

@@ -22,6 +22,12 @@ export FLOW_ECO_HOLD_ROUNDS = 2
 # stands: its route of every net ended with 183 violations in route 10
 export FLOW_ECO_HOLD_FALLBACK = keep
 
+# Before that fallback, the net on the pin without an access point loses
+# its wire and the changed nets are routed again, up to four times on new
+# pins. In routes 9 to 11 the pin was on a net that the round had not
+# touched (a port FIFO flop's data or scan input)
+export FLOW_ECO_HOLD_ACCESS_RETRIES = 4
+
 # Setup is repaired on the extracted parasitics by sizing alone, ahead of
 # each round's hold repair. In a trial on route 9's first round it sized
 # 10 cells on the 8 failing endpoints, from -74.7 ps to +0.5 ps on the
