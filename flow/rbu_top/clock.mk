@@ -20,3 +20,6 @@ export FLOW_TREE_HOLD_MARGIN  = 10
 export FLOW_TREE_BUFFER_PERCENT = 60
 # Longest net of the built trees, in um (clock_balance.tcl)
 export FLOW_CLOCK_MAX_WIRE    = 70
+# The trunk's wire, resistance in kohm/um and capacitance in fF/um, as
+# extracted on route 12's route stage (clock_balance.tcl)
+export FLOW_CLOCK_TRUNK_RC    = 0.0201 0.127

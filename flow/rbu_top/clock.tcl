@@ -12,7 +12,8 @@ source $::env(PROJECT)/flow/lib/clock_tree.tcl
 # registers came 29 to 141 ps later extracted than estimated. Leaf nets,
 # which reach register clock pins, keep every layer and the signal wire
 # estimate.
-set_wire_rc -clock -layers {M4 M5}
+set ::flow_clock_wire {-layers {M4 M5}}
+set_wire_rc -clock {*}$::flow_clock_wire
 
 # The slices' registers sit a slice tree below their clock pins, and the
 # top's own registers must be clocked at their mean arrival. The slice

@@ -34,9 +34,28 @@ delete_clock [get_clocks clk]
 create_clock -name clk -period [expr {$period * 1e12}] [get_pins flow_register_root/Y]
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
-set before [llength [$block getInsts]]
+set before [dict create]
+foreach inst [$block getInsts] {
+  dict set before [$inst getName] 1
+}
 repair_clock_nets -max_wire_length $::env(FLOW_CLOCK_MAX_WIRE)
-set added [expr {[llength [$block getInsts]] - $before}]
+# The repair picks its buffers by the wire it drives. On route 12 a BUFx5
+# (wire38279) drove 57 um to two leaf buffers with 97 ps of slew extracted
+# (51 ps estimated), and its stage came 18 ps later than estimated; a
+# BUFx3 (max_length38277) fed the latest register groups. The new buffers
+# take the tree's own buffer.
+set added 0
+set resized 0
+foreach inst [$block getInsts] {
+  if {[dict exists $before [$inst getName]]} {
+    continue
+  }
+  incr added
+  set tree_buffer [lindex $::env(CTS_BUF_LIST) 0]
+  if {[[$inst getMaster] getName] ne $tree_buffer && [replace_cell [$inst getName] $tree_buffer]} {
+    incr resized
+  }
+}
 delete_clock [get_clocks clk]
 read_sdc $::env(FLOW_SDC)
 set_propagated_clock [all_clocks]
@@ -45,8 +64,8 @@ foreach {name count} $trunk_loads {
     utl::error FLW 989 "Trunk net $name was buffered by the long-net repair."
   }
 }
-utl::info FLW 988 [format "Clock nets over %s um: %d buffers; %d trunk nets kept." \
-  $::env(FLOW_CLOCK_MAX_WIRE) $added [expr {[llength $trunk_loads] / 2}]]
+utl::info FLW 988 [format "Clock nets over %s um: %d buffers, %d of them made %s; %d trunk nets kept." \
+  $::env(FLOW_CLOCK_MAX_WIRE) $added $resized [lindex $::env(CTS_BUF_LIST) 0] [expr {[llength $trunk_loads] / 2}]]
 detailed_placement
 estimate_parasitics -placement
 
@@ -70,8 +89,32 @@ set ::flow_slice_tree [expr {([lindex $::flow_slice_window 0] + [lindex $::flow_
 utl::info FLW 977 [format "Slice clock pins %.1f to %.1f ps below the slice pin, centre %.1f ps." \
   {*}$::flow_slice_window $::flow_slice_tree]
 
-# Mean arrival at the slice clock pins and at the top's registers, slow
-proc top_mean {} {
+# Trunk wire model
+# The trunk's nets keep their rule's double spacing (clock.tcl), which the
+# tree builder's M4/M5 model does not know. On route 12's route stage
+# (5_eco.spef, SS) the port net and the nine trunk nets ran 1,035 um, on M4
+# and M5 for 99% of it, at 20.1 ohm/um and 0.127 fF/um, against 19.8 and
+# 0.181 in the model: the slice clock pins came 45.1 ps earlier than
+# estimated at the tree stage and the top's registers 24.2 ps, so the
+# balance left the top's registers 50.1 ps after the slices' centre. The
+# slice clock pins, and the trunk's part of the top's registers up to the
+# branch root, are timed on FLOW_CLOCK_TRUNK_RC (resistance in kohm/um,
+# capacitance in fF/um); the branch below the root on the tree builder's
+# model. On route 12's tree this predicts the extracted difference of the
+# two within 6.3 ps (top 513.0 against slices 469.2 ps estimated, 504.9
+# against 454.8 ps extracted, late arrivals).
+lassign $::env(FLOW_CLOCK_TRUNK_RC) ::flow_trunk_r ::flow_trunk_c
+proc trunk_estimate {} {
+  set_wire_rc -clock -resistance $::flow_trunk_r -capacitance $::flow_trunk_c
+  estimate_parasitics -placement
+}
+proc tree_estimate {} {
+  set_wire_rc -clock {*}$::flow_clock_wire
+  estimate_parasitics -placement
+}
+
+# Mean arrival at the top's registers, slow, on the tree builder's model
+proc tree_mean {} {
   set pins [dict get [::clock_arrival::latencies [::clock_arrival::macros]] clk]
   set sum 0.0
   dict for {pin corners} $pins {
@@ -79,8 +122,13 @@ proc top_mean {} {
   }
   return [expr {$sum / [dict size $pins]}]
 }
-proc slice_target {} {
+
+# The top's registers' mean and the slices' centre, slow, each part on its
+# own wire model; the tree builder's model is left in place
+proc balance_times {} {
   set block [ord::get_db_block]
+  set root [get_pins flow_register_root/A]
+  trunk_estimate
   set pin_sum 0.0
   set slices 0
   foreach inst [$block getInsts] {
@@ -89,7 +137,10 @@ proc slice_target {} {
       incr slices
     }
   }
-  return [expr {$pin_sum / $slices + $::flow_slice_tree * 1e-12}]
+  set trunk_root [slow_time $root]
+  tree_estimate
+  set top [expr {[tree_mean] - ([slow_time $root] - $trunk_root)}]
+  return [list $top [expr {$pin_sum / $slices + $::flow_slice_tree * 1e-12}]]
 }
 
 # One buffer ahead of an input pin, at its cell
@@ -114,8 +165,7 @@ proc delay_input {iterm name} {
 set root [$block findInst flow_register_root]
 set step 30e-12
 for {set count 0} {$count < 40} {incr count} {
-  set mean [top_mean]
-  set target [slice_target]
+  lassign [balance_times] mean target
   set short [expr {$target - $mean}]
   utl::info FLW 917 [format "Top registers at %.1f ps, slice registers at %.1f ps, %d delay buffers at the top." \
     [expr {$mean * 1e12}] [expr {$target * 1e12}] $count]
@@ -124,8 +174,8 @@ for {set count 0} {$count < 40} {incr count} {
   }
   delay_input [$root findITerm A] flow_register_delay_$count
   global_connect
-  estimate_parasitics -placement
-  set step [expr {$short - ([slice_target] - [top_mean])}]
+  lassign [balance_times] mean target
+  set step [expr {$short - ($target - $mean)}]
 }
 
 # Buffers ahead of every slice gate while the top's registers are late.
@@ -141,9 +191,12 @@ foreach inst [$block getInsts] {
     }
   }
 }
-set step 30e-12
+# A buffer ahead of a gate's clock pin drives only that pin, so the first
+# step is taken as half of the root's.
+set step 15e-12
 for {set count 0} {$count < 20} {incr count} {
-  set late [expr {[top_mean] - [slice_target]}]
+  lassign [balance_times] mean target
+  set late [expr {$mean - $target}]
   utl::info FLW 922 [format "Top registers %.1f ps after the slice registers, %d delay buffers at each slice gate." \
     [expr {$late * 1e12}] $count]
   if {$late <= $step / 2.0} {
@@ -153,8 +206,8 @@ for {set count 0} {$count < 20} {incr count} {
     delay_input [$gate findITerm CLK] flow_slice_delay_[lsearch $gates $gate]_$count
   }
   global_connect
-  estimate_parasitics -placement
-  set step [expr {$late - ([top_mean] - [slice_target])}]
+  lassign [balance_times] mean target
+  set step [expr {$late - ($mean - $target)}]
 }
 
 # Early register groups

@@ -21,13 +21,28 @@ proc edge_pin_span {edge} {
   return [list [$die yMin] [expr {[$die yMin] + $depth}]]
 }
 
-# x intervals of the M7 straps that end within 5 um of the edge
+# x intervals of the M7 straps that end within 5 um of the edge, and of the
+# M7 obstructions over the slices on that edge's half of the die. Those
+# obstructions (strap_tracks.tcl) close a track where a spine strap ends at
+# a slice edge: on route 11's first ECO round 17 L1 pins sat on such
+# tracks, and their wires came down the channels, l1_rsp_data[247] over
+# 228.6 um to a load 103 um below its pin (record rbu_top_route_11)
 proc edge_straps {edge} {
   set block [ord::get_db_block]
   set die [$block getDieArea]
   set dbu [$block getDbUnitsPerMicron]
   set reach [expr {5 * $dbu}]
+  set middle [expr {([$die yMin] + [$die yMax]) / 2}]
   set straps {}
+  foreach obstruction [$block getObstructions] {
+    set box [$obstruction getBBox]
+    if {[$box getTechLayer] eq "NULL" || [[$box getTechLayer] getName] ne "M7"} {
+      continue
+    }
+    if {($edge eq "north" && [$box yMin] >= $middle) || ($edge eq "south" && [$box yMax] <= $middle)} {
+      lappend straps [list [$box xMin] [$box xMax]]
+    }
+  }
   foreach net [$block getNets] {
     if {[$net getSigType] ni {POWER GROUND}} {
       continue
