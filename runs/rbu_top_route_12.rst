@@ -100,6 +100,39 @@ by hand after its first pass (32,959 violations) to end the session. The build f
 stage's extraction; the next ``make final-rbu_top`` makes the ECO stage
 again from there.
 
+The clock walk's comparison with the tree stage's estimate, and the
+balance fix that follows from it, are in record ``rbu_top_clock_6``: the
+top's registers came 50.1 ps after the slices' centre.
+
+The L1 port's wires were read on the route stage's database
+(``5_4_eco_swap.odb``) by pin, routed length by layer and load. Of the
+516 L1 nets (pins on the north edge), 345 run at least 95 um on M7,
+straight over the upper slices, and 171 do not. Each of the 171 leaves
+its pin on M7 for less than a micron, runs on M6 along the 2.16 um strip
+between the slices and the die edge, and comes down a channel on M5 or M3
+to a load at the spine's edge, within 10 um in x of its pin for 136
+of them. Their distance from the pin to the nearest slice edge decides it:
+
+==============================  =======  ==========  ==========  ==========  ==========  ===========
+Pin to slice edge (um)          channel  0 to 10     10 to 20    20 to 30    30 to 40    40 and more
+==============================  =======  ==========  ==========  ==========  ==========  ===========
+pins that come down a channel   17       44          39          31          37          3
+pins that run straight on M7    23       21          40          46          38          177
+==============================  =======  ==========  ==========  ==========  ==========  ===========
+
+The global router's guides already take that way: for ``l1_req_addr[7]``
+(pin at x 258.24 um over slice 1, load below it at x 258.0 um) the guide
+runs on M6 to the channel at x 275.3 um and down it on M5. No M7 wire or
+strap lies in the pin's column over the slice. The column of 0.57 um over
+a slice has only M7's capacity for a vertical wire, a channel's has M3,
+M5 and M7; the router's cost over the slice is not read here, and why it
+prefers a detour of twice up to 40 um was not found. 9 of the 171 pins
+and 16 of the straight ones lie on M7 tracks that
+``flow/rbu_top/strap_tracks.tcl`` obstructs over the upper slices;
+``flow/rbu_top/edge_pins.tcl`` now keeps the pins off those tracks
+(commit eb5989c; the free tracks on the north edge go from 7,685 to
+7,236).
+
 4 Open
 ======
 

@@ -137,6 +137,17 @@ gives the release run's figures.
   voltage pass, on the crossbar's paths into slice 3, and the top's
   registers lie at 471.4 to 571.5 ps. Its ECO stage, final stage and
   signoff were not reached.
+- **Flow changes after route 12.** Where the hold ECO's route of its
+  changed nets stops on a pin without an access point (DRT-1231), the net
+  on that pin loses its wire and the route runs again, up to four times at
+  the top, before the round is abandoned (commit b766e4b). The clock
+  balance times the slice clock pins on the trunk's extracted wire, whose
+  capacitance is 30% below the tree builder's model: on route 12 the
+  top's registers came 50.1 ps after the slices' centre, where the
+  estimate had said 12.8 ps (record `rbu_top_clock_6`, commit eb5989c).
+  The same commit gives the long-net repair of the tree's nets the tree's
+  own buffer and keeps the L1 pins off M7 tracks that are obstructed over
+  the slices.
 - The top is still not signed off.
 
 ## Targets
