@@ -108,6 +108,7 @@ Record                 Content
 ``rbu_top_clock_3``    the hand-laid slice trunk, and the clock estimates against extraction
 ``rbu_top_clock_4``    the clock port's own net: coupling in the channel, and its spacing rule
 ``rbu_top_clock_5``    clock tree nets on M4 to M7 and their wire model, balance to the slices' window
+``rbu_top_clock_6``    the trunk's extracted wire in the balance, and the long-net repair's buffers
 ``views_1``            the first hand-off views of both levels, and their checks
 ``rbu_top_grid_1``     checkerboard bump array and the top's upper grid, IR per rail
 ``power_breakdown_1``  power by unit and class at idle, a quarter of the rate and full load
