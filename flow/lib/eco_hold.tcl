@@ -252,11 +252,42 @@ if {$slew_sizing && $slew_misses > 0} {
   eco_slew_sizing 3
   utl::info FLW 981 "After slew sizing round $round: [sta::max_slew_violation_count] pins over the slew limit on the estimate."
 }
+# FLOW_ECO_HOLD_PORT_NETS = hold keeps the nets on the block's ports out of
+# the hold repair. The repair tries moves on a net and undoes those that do
+# not help, and an undone net is estimated again; on a port net that
+# estimate came out at twice the extracted load (scan_in[37]: 17.3 against
+# 7.8 fF), which slowed the port's driving cell so that its endpoint read
+# as repaired with no cell changed. On top route 12's second round
+# u_lanes/u_port_fifo_1/store[0][866]/SI so stayed at -11.5 ps at FF;
+# with the port nets held, the same repair put two buffers on its path, to
+# +12.0 ps on the same estimate. "free": the port nets may be repaired.
+set port_nets [expr {[info exists ::env(FLOW_ECO_HOLD_PORT_NETS)] ? $::env(FLOW_ECO_HOLD_PORT_NETS) : "free"}]
+if {$port_nets ni {hold free}} {
+  utl::error FLW 998 "FLOW_ECO_HOLD_PORT_NETS is '$port_nets', not hold or free."
+}
+set held_ports {}
+if {$port_nets eq "hold"} {
+  foreach port [concat [all_inputs] [all_outputs]] {
+    set net [[sta::sta_to_db_port $port] getNet]
+    if {$net ne "NULL" && ![$net isDoNotTouch]} {
+      $net setDoNotTouch 1
+      lappend held_ports $net
+    }
+  }
+  if {[llength $held_ports] == 0} {
+    utl::error FLW 999 "FLOW_ECO_HOLD_PORT_NETS is hold, but no port net was found to hold."
+  }
+  utl::info FLW 979 "Hold repair round $round: [llength $held_ports] port nets held."
+}
+
 # Reaching the cap on new buffers stops the session (RSZ-0060). The top
 # misses hold on 6,814 endpoints in route 5, about an eighth of its cells,
 # so the cap is raised from 20% to 40% of the instances.
 repair_timing -hold -hold_margin $hold_margin -setup_margin $setup_margin \
   -max_buffer_percent 40 -verbose
+foreach net $held_ports {
+  $net setDoNotTouch 0
+}
 
 # New and resized cells
 set changed [dict create]

@@ -45,3 +45,9 @@ export FLOW_ECO_HOLD_MARGIN = 2.0
 # this took the pins over the limit from 62 to 34 on the extraction, 13 of
 # them on nets driven by a port
 export FLOW_ECO_SLEW_SIZING = 1
+
+# The nets on the top's ports are kept out of the hold repair: an undone
+# move on a port net left it estimated at twice its extracted load, and the
+# endpoint behind it read as repaired with no cell changed (route 12's
+# second round, scan_in[37]; flow/lib/eco_hold.tcl)
+export FLOW_ECO_HOLD_PORT_NETS = hold
