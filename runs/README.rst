@@ -41,7 +41,7 @@ Record                 Level  Stage reached       Cells   WNS (ps)  TNS (ps)  Ho
 ``rbu_top_route_10``   top    ECO, GDS, signoff   53,910  +0.8      0         -9.1       34        183  8,069
 ``rbu_top_route_11``   top    ECO, GDS, signoff   53,156  +2.4      0         -15.6      28        2    7,996
 ``rbu_top_place_6``    top    detailed route      -       -50.3     -         -35.0      9         0    -
-``rbu_top_route_12``   top    detailed route      -       -78.2     -         -15.1      22        0    -
+``rbu_top_route_12``   top    ECO, GDS, signoff   53,952  +5.7      0         -12.0      22        0    8,569
 =====================  =====  ==================  ======  ========  ========  =========  ========  ===  ==========
 
 Area is standard-cell area without the SRAMs or slices. Overflow is the
@@ -86,9 +86,10 @@ short into slice 6 also fails LVS (record ``rbu_top_route_11``).
 limit on the clock tree's nets, run through ORFS in a folder of its own to
 the ECO stage's extraction: its slack is that of the threshold-voltage
 pass on the route stage's extraction, before any hold buffer. Top route 12
-carries that trial's changes and a slew limit on the slices' inputs, and
-is recorded to its route stage, whose slack is that of the
-threshold-voltage pass on its extraction (record ``rbu_top_route_12``).
+carries that trial's changes and a slew limit on the slices' inputs; its
+ECO stage was made again at commit b766e4b, with the router's retry on a
+pin without an access point, and its hold figure is signoff's at FF in
+func mode (shift mode: -75.2 ps at SS; record ``rbu_top_route_12``).
 
 2 Other records
 ===============

@@ -133,13 +133,114 @@ and 16 of the straight ones lie on M7 tracks that
 (commit eb5989c; the free tracks on the north edge go from 7,685 to
 7,236).
 
-4 Open
+4 Hold ECO
+==========
+
+The ECO stage was made again by ``make final-rbu_top`` at commit b766e4b,
+which adds the router's retry on a pin without an access point, from the
+same route stage (its threshold pass and first round repeated section 3's
+figures exactly). The first round routed every net again, to no violation
+in 8 passes and 61.7 min on 7 cores::
+
+    [INFO DRT-0199]   Number of violations = 32959.   (then 5,100, 3,581, 221, 6, 1, 1, 0)
+    [INFO FLW-0960] After hold ECO round 1, slow: hold 3.5 ps, 0 endpoints below 2.0 ps; setup -2.8 ps.
+    [INFO FLW-0960] After hold ECO round 1, fast: hold -10.8 ps, 49 endpoints below 2.0 ps; setup 141.8 ps.
+
+The second round's route of its changed nets stopped on a pin without an
+access point once more, on a scan input that the round had not touched.
+The retry took that net's wire away and routed again, to no violation in 4
+passes::
+
+    [INFO FLW-0962] Hold ECO round 2: 36 cells inserted (BUFx2_ASAP7_75t_R 36), 39 cells resized.
+    [ERROR DRT-1231] Pin u_fetch/column_desc\[303\]$_DFFE_PP_/SE does not have access point
+    [WARNING FLW-0996] No access point at u_fetch/column_desc\[303\]$_DFFE_PP_/SE: net net36887 loses its wire and the changed nets are routed again (try 1 of 4).
+    [INFO DRT-0199]   Number of violations = 1518.   (then 35, 20, 0)
+    [INFO FLW-0960] After hold ECO round 2, slow: hold 2.7 ps, 0 endpoints below 2.0 ps; setup 5.7 ps.
+    [INFO FLW-0960] After hold ECO round 2, fast: hold -11.5 ps, 26 endpoints below 2.0 ps; setup 142.9 ps.
+
+The worst endpoint at FF, ``u_lanes/u_port_fifo_1/store[0][866]/SI``, had
+the same slack (-11.5 ps) before and after the round, although the
+round's repair reported it repaired. The round was run again by hand on
+its input (``5_route.odb`` of round 2 and ``5_eco_hold.spef``), with the
+path reported after each step. The path, from ``scan_in[37]`` through
+``hold43510`` and ``flow_scan_in_37_buffer``, kept its cells through the
+repair, but the port's net came out of it at 17.3 fF against the 7.8 fF
+of the extraction, and the port's delay (its driving cell) went from 14.9
+to 31.6 ps: the endpoint read +13.1 ps with no cell changed on its path,
+and the net kept its one load. The repair had tried a move on the net and
+undone it, and the undone net was estimated again. With the nets on the
+block's ports held (``dont_touch``) through the repair, the same repair put
+two buffers on the path (``hold47485``, ``hold47486``), to +12.0 ps with
+the port's net at 7.8 fF. Commit 1e5af32 holds the top's port nets so
+(``FLOW_ECO_HOLD_PORT_NETS = hold``); route 11's lost repair on the L1
+port register, whose path also starts at a port, fits the same cause, but
+was not run again.
+
+5 Final Stage and Signoff
+=========================
+
+The final stage followed. ``signoff run signoff/rbu_top.toml --record``
+(build/signoff/rbu_top, 1 h 7 min, with 7 cores shared with another run)
+gave SIGNOFF FAIL with 23 checks passed; routing, lvs and clocks failed
+and slack, electrical and goals are open under their pending rows:
+
+=====================================  =====================  =====================
+Figure (signoff)                       Route 11               Route 12
+=====================================  =====================  =====================
+setup, worst of modes and corners      +2.4 ps                +5.7 ps
+hold, func at FF                       -15.6 ps, 19           -11.95 ps, 16
+hold, func at TT                       -                      -6.1 ps, 1
+hold, shift at SS                      -8.4 ps (``rst_n``)    -75.2 ps, 4
+hold, shift at FF                      20 endpoints           -48.7 ps, 20
+port register skew, func at SS         70.8 ps, 21 over       56.4 ps, 63 over
+clock pin slew at TT                   99.4 ps, 1 pin         passes
+pins over the slew limit at SS         75                     148
+LVS and routing shorts                 1                      0
+DRC deck markers                       0                      0
+IR drop                                passes                 1.21%
+cell area                              7,995.9 um2            8,569.1 um2
+=====================================  =====================  =====================
+
+- The ten worst hold paths at FF in func all start at ports:
+  ``scan_in[37]`` (section 4), four ``l1_rsp_data`` bits, four
+  ``reg_wdata`` bits and ``reg_addr[4]``.
+- In shift mode, ``rst_n`` to ``u_reset_tree/u_sync/stage1/D`` misses by
+  75.2 ps at SS: the port's delay counts from a register clocked at 427.3
+  ps, and the synchroniser's clock comes at 548.8 ps, behind register
+  group 19 and the long-net repair's BUFx6f and BUFx3 (record
+  ``rbu_top_clock_6``). The hold ECO times the flow's SDC only, so no shift
+  path of this kind is repaired.
+- The slew misses come from placement repair buffers on long nets
+  (``place29279/A`` at 524.4 ps); route 11 had 75.
+- The rows for the shorts (LVS and routing), for the routing rules and for
+  the clock pin slew at TT had nothing left under them, which fails those
+  checks; they were removed from ``signoff/pending``.
+
+``make flat-sta`` (both netlists, flat) and ``make targets`` followed:
+
+=====================================  ====================  ====================
+Figure (flat, SS, func)                Route 11              Route 12
+=====================================  ====================  ====================
+setup                                  -94.3 ps              -13.2 ps, 12
+hold, func at FF                       -16.7 ps              -19.9 ps, 195
+hold, shift at SS                      -45.0 ps              -61.1 ps, 36
+insertion (590 ps)                     594.5 ps              552.9 ps
+skew (100 ps)                          159.5 ps              125.0 ps
+slice clock pins                       240.9 to 251.9 ps     233.9 to 241.3 ps
+top's own registers                    473.6 to 594.5 ps     453.2 to 552.9 ps
+=====================================  ====================  ====================
+
+Insertion passes for the first time. The skew runs from slice 5's SRAM
+clock to ``u_core_regs/packets_seen[1]``, the latest top register.
+
+6 Open
 ======
 
-- The ECO, the final stage and signoff of this run.
-- Setup at SS into the slices' ray inputs (-78.2 ps after the threshold
-  pass).
-- The top's clock spread (100.1 ps) and the port registers over their
-  limit (91).
-- Slew: 234 pins at the route stage, most on nets that the router took far
-  longer than their pins' box.
+- Hold: the port paths at FF (section 4's fix is in route 13) and the
+  shift-mode paths from ``rst_n``, which the hold ECO does not time.
+- Port register skew (56.4 ps): the top's registers came 50.1 ps after the
+  slices' centre (record ``rbu_top_clock_6``, fixed in route 13), and the
+  latest groups sit behind the long-net repair's buffers.
+- Slew: 148 pins, on placement repair buffers' long nets.
+- Flat skew (125.0 ps) and flat setup (-13.2 ps).
+- The L1 wires' detours through the channels (section 3).
