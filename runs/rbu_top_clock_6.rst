@@ -121,3 +121,44 @@ the root.
 What was not done: the late register groups get no step of their own,
 and the port net's estimate was not corrected. The route run that carries
 the fix is top route 13 (record ``rbu_top_route_13``).
+
+3 Route 13
+==========
+
+Top route 13 (record ``rbu_top_route_13``) carries the fix. Its tree
+stage logged::
+
+    [INFO FLW-0988] Clock nets over 70 um: 6 buffers, 6 of them made BUFx12_ASAP7_75t_SL; 9 trunk nets kept.
+    [INFO FLW-0917] Top registers at 473.9 ps, slice registers at 456.7 ps, 0 delay buffers at the top.
+    [INFO FLW-0922] Top registers 17.2 ps after the slice registers, 0 delay buffers at each slice gate.
+    [INFO FLW-0922] Top registers -11.6 ps after the slice registers, 1 delay buffers at each slice gate.
+
+The buffer ahead of each slice gate took 28.8 ps, not the 15 ps of the
+first step, and the register groups' delays that follow raised the top's
+mean by a further few ps. On the route stage's extraction (same walk,
+late arrivals at SS):
+
+==================================  ==============  ==============
+Figure (route stage, extracted)     Route 12        Route 13
+==================================  ==============  ==============
+slice clock pins                    233.8 to 245.3  266.8 to 279.3
+``flow_register_root/A``            151.1           106.8
+top registers, mean                 504.9           488.6
+top registers, range                471.4 to 571.5  460.0 to 559.4
+top minus slices' centre            +50.2           +2.4
+port registers over 44.4 ps of      91              62
+their own mean
+==================================  ==============  ==============
+
+The top's registers now sit 2.4 ps after the slices' centre. The slice
+clock pins went 31.4 ps later (the gate buffer), and the top's registers
+16.3 ps earlier (no delay buffer at the root). Slices 3 and 7 are the
+latest pins (279.3 and 278.1 ps against 266.8 to 270.0 ps): the global
+router dropped the trunk rule from ``clock_trunk_half_1_clk`` to reduce
+congestion (GRT-0273, twice), which route 12 did not. The latest port
+registers are the gates with the deepest trees below them, the L1 port
+register's clone 241 (559.4 ps) and port FIFO 1's clone 400 (552.0 ps),
+about 70 ps after the port registers' mean; a trial that cut the gates
+at 16 registers instead of 32 (773 clones) and one that moved late groups
+one tree level up both widened the spread on the estimate (standard
+deviation 14.2 and 17.0 ps against 12.6 ps) and were dropped.

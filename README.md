@@ -135,8 +135,17 @@ gives the release run's figures.
   route stage's extraction hold at FF is -16.0 ps before any hold buffer
   (route 11: -53.9 ps), setup at SS is -78.2 ps after the threshold-
   voltage pass, on the crossbar's paths into slice 3, and the top's
-  registers lie at 471.4 to 571.5 ps. Its ECO stage, final stage and
-  signoff were not reached.
+  registers lie at 471.4 to 571.5 ps. Its ECO stage was made again at
+  commit b766e4b: both hold rounds routed to no violation, the second
+  after the new retry on a pin without an access point. Its signoff run
+  (`--record`) gives SIGNOFF FAIL with 23 checks passed: setup passes
+  (+5.7 ps at SS); no short is left, and the clock pin slew at TT passes;
+  hold misses by 12.0 ps at FF in func mode on 16 port paths, whose
+  repair the ECO's estimate of the port's net had undone, and by 75.2 ps
+  in shift mode on `rst_n` into the reset synchroniser, which the ECO does
+  not time; port skew is 56.4 ps with 63 registers over; 148 pins miss
+  the slew limit. Flat, insertion passes for the first time (552.9 ps),
+  skew is 125.0 ps and setup misses by 13.2 ps.
 - **Flow changes after route 12.** Where the hold ECO's route of its
   changed nets stops on a pin without an access point (DRT-1231), the net
   on that pin loses its wire and the route runs again, up to four times at
@@ -147,7 +156,14 @@ gives the release run's figures.
   estimate had said 12.8 ps (record `rbu_top_clock_6`, commit eb5989c).
   The same commit gives the long-net repair of the tree's nets the tree's
   own buffer and keeps the L1 pins off M7 tracks that are obstructed over
-  the slices.
+  the slices. The hold ECO holds the top's port nets out of its repair
+  (commit 1e5af32).
+- Top route 13 (record `rbu_top_route_13`, `make final-rbu_top` at
+  commit 1e5af32) carries these. On its route stage's extraction the
+  top's registers sit 2.4 ps after the slices' centre (route 12: 50.2
+  ps), global routing's setup repair ends at +0.5 ps (-121.6 ps) with an
+  overflow of 11 (22), and the detailed route leaves one M2 spacing
+  marker at slice 3's edge.
 - The top is still not signed off.
 
 ## Targets
