@@ -231,7 +231,11 @@ top's own registers                    473.6 to 594.5 ps     453.2 to 552.9 ps
 =====================================  ====================  ====================
 
 Insertion passes for the first time. The skew runs from slice 5's SRAM
-clock to ``u_core_regs/packets_seen[1]``, the latest top register.
+clock to ``u_core_regs/packets_seen[1]``, the latest top register. The
+other targets of ``make targets``: utilization (52.9%), channels, SLVT,
+gating (99.2% flat), the summed IR drop (2.22% on VDD, 2.20% on VSS, at
+most 3%) and the bench pass; power fails at idle (15.5%, 14.11 of 91.27
+mW, at most 15%) and at a quarter of the rate (61.5%, at most 40%).
 
 6 Open
 ======
