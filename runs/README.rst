@@ -42,7 +42,7 @@ Record                 Level  Stage reached       Cells   WNS (ps)  TNS (ps)  Ho
 ``rbu_top_route_11``   top    ECO, GDS, signoff   53,156  +2.4      0         -15.6      28        2    7,996
 ``rbu_top_place_6``    top    detailed route      -       -50.3     -         -35.0      9         0    -
 ``rbu_top_route_12``   top    ECO, GDS, signoff   53,952  +5.7      0         -12.0      22        0    8,569
-``rbu_top_route_13``   top    ECO, GDS, signoff   53,177  passes    0         passes     11        1    8,514
+``rbu_top_route_13``   top    ECO, GDS, signoff   53,177  +4.8      0         passes     11        1    8,514
 =====================  =====  ==================  ======  ========  ========  =========  ========  ===  ==========
 
 Area is standard-cell area without the SRAMs or slices. Overflow is the
@@ -93,8 +93,8 @@ pin without an access point, and its hold figure is signoff's at FF in
 func mode (shift mode: -75.2 ps at SS; record ``rbu_top_route_12``). Top
 route 13 carries the clock balance on the trunk's wire and the port nets
 held in the hold ECO; setup and hold pass in func mode at every corner in
-its signoff run, whose DRC deck had not ended when it was recorded, and
-its one router violation at the route stage was gone after the ECO
+its signoff run, whose DRC deck found no marker, and its one router
+violation at the route stage was gone after the ECO
 (record ``rbu_top_route_13``).
 
 2 Other records

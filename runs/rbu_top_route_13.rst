@@ -102,12 +102,15 @@ the four rows that route 12's run found with nothing under them (LVS and
 routing shorts, routing rules, the clock pin slew at TT); they fail the
 lvs, routing and clocks checks here in the same way, and were removed on
 main in commit bac5fe0. Lock is not applicable in that checkout, which
-has no lock beside it. The checks that had ended by 12:26:
+has no lock beside it. It ended at 13:00 with SIGNOFF FAIL, 22 checks
+passed (DRC deck: no marker; levels, mutants and IR pass); failed:
+routing, lvs and clocks; open: slack, electrical and goals. Its figures
+were written to ``runs/signoff.csv``.
 
 =====================================  =====================  =====================
 Figure (signoff)                       Route 12               Route 13
 =====================================  =====================  =====================
-setup, every mode and corner           passes (+5.7 ps)       passes
+setup, every mode and corner           passes (+5.7 ps)       passes (+4.8 ps)
 hold, func, every corner               -11.95 ps at FF, 16    passes
 hold, shift at SS / TT / FF            -75.2 / -57.5 / -48.7  -5.1 / -4.8 / -5.2 ps
                                        ps                     (1 endpoint each)
@@ -117,6 +120,7 @@ pins over the slew limit at SS         148                    56
 LVS and routing                        no short, no rule      no short, no rule
 clock pin slew at TT                   passes                 passes
 IR drop                                1.21%, passes          passes
+DRC deck markers                       0                      0
 =====================================  =====================  =====================
 
 - Hold passes in func mode at every corner. The one miss left is
@@ -147,9 +151,7 @@ time. The flat setup miss runs from the input ``ray_in1_inst[23]`` to
 ``u_crossbar/u_skid_1/head_slice[2]``, a path that the top's signoff
 passes against its own mean arrival.
 
-The signoff run's DRC deck, mutants, level and goal checks had not ended
-when this record was written, and its ``--record`` figures were not
-written; ``make targets`` was not run. Both are for the next run.
+``make targets`` was not run on route 13.
 
 5 Open
 ======

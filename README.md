@@ -164,8 +164,8 @@ gives the release run's figures.
   ps), global routing's setup repair ends at +0.5 ps (-121.6 ps) with an
   overflow of 11 (22), and the detailed route leaves one M2 spacing
   marker at slice 3's edge, which the ECO's route clears. After the hold
-  ECO, signoff (started with `--record`; its DRC deck had not ended when
-  this was written) passes setup and hold in func mode at every corner,
+  ECO, signoff (`--record`: SIGNOFF FAIL, 22 checks passed, the DRC deck
+  clean) passes setup and hold in func mode at every corner,
   the first run to do so; hold misses only on `rst_n` in shift mode (5.1
   ps); port skew is 65.5 ps, set by the L1 port register's deepest gate;
   56 pins miss the slew limit, worst the cloned gates' test enables; LVS
