@@ -95,7 +95,7 @@ $(call flow_stamps,$(1))/route.sum: $(call flow_stamps,$(1))/cts.sum FORCE
 	$$(call flow_sum,route,$$< flow/$(1)/route.mk flow/lib/supplies.tcl flow/lib/setup_only.tcl $$(wildcard flow/$(1)/*_route.tcl))
 
 $(call flow_stamps,$(1))/eco.sum: $(call flow_stamps,$(1))/route.sum FORCE
-	$$(call flow_sum,eco,$$< flow/lib/eco.tcl flow/lib/eco_apply.tcl flow/lib/eco_hold.tcl flow/lib/extract.tcl $$(wildcard flow/$(1)/eco.mk))
+	$$(call flow_sum,eco,$$< flow/lib/eco.tcl flow/lib/eco_apply.tcl flow/lib/eco_hold.tcl flow/lib/eco_clock.tcl flow/lib/extract.tcl $$(wildcard flow/$(1)/eco.mk flow/$(1)/eco_*.tcl))
 
 $(call flow_stamps,$(1))/final.sum: $(call flow_stamps,$(1))/eco.sum FORCE
 	$$(call flow_sum,final,$$< $$(wildcard flow/$(1)/final.tcl) $$(FLOW_FINAL_INPUTS_$(1)))

@@ -10,6 +10,7 @@
 source $::env(SCRIPTS_DIR)/load.tcl
 source $::env(SCRIPTS_DIR)/read_liberty.tcl
 source $::env(PROJECT)/flow/lib/extract.tcl
+source $::env(PROJECT)/flow/lib/eco_clock.tcl
 
 # Rounds
 # A route of every net moves the wires that the repair timed: the release
@@ -44,6 +45,18 @@ read_sdc $::env(SDC_FILE)
 set_propagated_clock [all_clocks]
 source $::env(PLATFORM_DIR)/setRC.tcl
 set_dont_use $::env(DONT_USE_CELLS)
+
+# FLOW_ECO_HOLD_MODES: scripts that add other modes' hold checks to the
+# func constraints, for this repair only
+if {[info exists ::env(FLOW_ECO_HOLD_MODES)]} {
+  foreach script $::env(FLOW_ECO_HOLD_MODES) {
+    if {![file exists $script]} {
+      utl::error FLW 1012 "FLOW_ECO_HOLD_MODES names $script, which does not exist."
+    }
+    source $script
+    utl::info FLW 1013 "Hold ECO round $round: constraints of $script added."
+  }
+}
 
 # Margins in the library's time unit (ps)
 set hold_margin [expr {[info exists ::env(FLOW_ECO_HOLD_MARGIN)] ? $::env(FLOW_ECO_HOLD_MARGIN) : 0.0}]
@@ -185,6 +198,61 @@ proc eco_slew_sizing {passes} {
   return $sized
 }
 
+# Slew buffering
+# A net still over the limit after its driver's sizing is split by
+# repeaters, on that net alone, at most FLOW_ECO_SLEW_BUFFER_LENGTH um of
+# wire apart; every other net is held. The placement's repair buffers nets
+# on the estimate of their length, and the router took some far longer:
+# on top route 13's final database the 56 pins over the limit lay on 18
+# nets of 194 to 303 um of wire and 38 to 259 vias for 126 to 180 um
+# between their pins, driven by BUFx12 to BUFx24 and by the test enable
+# of the cloned clock gates. A trial of this repair at 60 um on that
+# database put 33 repeaters on the 18 nets and left 5 pins over on the
+# estimate (record rbu_top_route_14). Nets driven by a port are left, as
+# in the sizing. Unset or 0: no buffering.
+proc eco_slew_buffering {length} {
+  set block [ord::get_db_block]
+  set targets [dict create]
+  foreach name [eco_slew_pins] {
+    set pin [sta::find_pin $name]
+    if {$pin eq "NULL"} {
+      utl::error FLW 1014 "Slew buffering: pin $name of the slew report not found."
+    }
+    set net [$pin net]
+    if {$net eq "NULL"} {
+      continue
+    }
+    set driver [lindex [sta::net_driver_pins $net] 0]
+    if {$driver eq "" || [$driver is_top_level_port]} {
+      continue
+    }
+    set db_net [sta::sta_to_db_net $net]
+    dict set targets [$db_net getName] $db_net
+  }
+  if {[dict size $targets] == 0} {
+    return 0
+  }
+  set held {}
+  foreach net [$block getNets] {
+    if {![dict exists $targets [$net getName]] && ![$net isDoNotTouch]} {
+      $net setDoNotTouch 1
+      lappend held $net
+    }
+  }
+  set before [llength [$block getInsts]]
+  repair_design -max_wire_length $length -slew_margin 10 -cap_margin 10
+  foreach net $held {
+    $net setDoNotTouch 0
+  }
+  set added [expr {[llength [$block getInsts]] - $before}]
+  utl::info FLW 1011 "Slew buffering: [dict size $targets] nets over the slew limit, $added repeaters at most $length um apart."
+  return $added
+}
+set slew_buffer_length [expr {[info exists ::env(FLOW_ECO_SLEW_BUFFER_LENGTH)] ? $::env(FLOW_ECO_SLEW_BUFFER_LENGTH) : 0}]
+if {![string is double -strict $slew_buffer_length] || $slew_buffer_length < 0} {
+  utl::error FLW 1015 "FLOW_ECO_SLEW_BUFFER_LENGTH is '$slew_buffer_length', not a length in um."
+}
+
 # Setup sizing
 # The route stage repairs setup on global routing's estimate, which is up
 # to 60 ps off the extraction on the top's long nets (record
@@ -219,7 +287,17 @@ if {$slew_sizing} {
   utl::info FLW 980 "Before slew sizing round $round: $slew_misses pins over the slew limit."
 }
 
-if {[eco_hold_figures "Before hold ECO round $round" $hold_margin] == 0 && $slew_misses == 0 && $setup_misses == 0} {
+# Late clock gates (flow/lib/eco_clock.tcl), in the first round only
+set late_gates {}
+if {$round == 1 && [info exists ::env(FLOW_ECO_CLOCK_WINDOW)]} {
+  if {![info exists ::env(FLOW_ECO_CLOCK_GATE_CELL)]} {
+    utl::error FLW 1016 "FLOW_ECO_CLOCK_WINDOW is set without FLOW_ECO_CLOCK_GATE_CELL."
+  }
+  set late_gates [eco_clock_late_gates clk $::env(FLOW_ECO_CLOCK_WINDOW)]
+}
+
+if {[eco_hold_figures "Before hold ECO round $round" $hold_margin] == 0 && $slew_misses == 0 && $setup_misses == 0
+    && [llength $late_gates] == 0} {
   if {$round == 1} {
     utl::info FLW 961 "No endpoint misses hold: 5_route.odb is 5_4_eco_swap.odb unchanged."
     file copy -force $::env(RESULTS_DIR)/5_4_eco_swap.odb $::env(RESULTS_DIR)/5_route.odb
@@ -239,6 +317,7 @@ foreach inst [$block getInsts] {
 remove_fillers
 source_step_tcl PRE GLOBAL_ROUTE
 global_route -start_incremental
+set flat_gates [eco_clock_flatten $late_gates [expr {[llength $late_gates] ? $::env(FLOW_ECO_CLOCK_GATE_CELL) : ""}]]
 if {$repair_design && $round == 1} {
   repair_design -cap_margin 10
 }
@@ -251,6 +330,10 @@ if {$setup_misses} {
 if {$slew_sizing && $slew_misses > 0} {
   eco_slew_sizing 3
   utl::info FLW 981 "After slew sizing round $round: [sta::max_slew_violation_count] pins over the slew limit on the estimate."
+}
+if {$slew_buffer_length > 0 && [sta::max_slew_violation_count] > 0} {
+  eco_slew_buffering $slew_buffer_length
+  utl::info FLW 1017 "After slew buffering round $round: [sta::max_slew_violation_count] pins over the slew limit on the estimate."
 }
 # FLOW_ECO_HOLD_PORT_NETS = hold keeps the nets on the block's ports out of
 # the hold repair. The repair tries moves on a net and undoes those that do
@@ -302,6 +385,9 @@ foreach inst [$block getInsts] {
   } elseif {[dict get $masters $name] ne [[$inst getMaster] getName]} {
     dict set changed $name $inst
   }
+}
+foreach gate $flat_gates {
+  dict set changed [$gate getName] $gate
 }
 utl::info FLW 962 [format "Hold ECO round %d: %d cells inserted (%s), %d cells resized." \
   $round $added [join [lsort -stride 2 -index 0 $kinds] " "] [expr {[dict size $changed] - $added}]]

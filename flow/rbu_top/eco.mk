@@ -51,3 +51,21 @@ export FLOW_ECO_SLEW_SIZING = 1
 # endpoint behind it read as repaired with no cell changed (route 12's
 # second round, scan_in[37]; flow/lib/eco_hold.tcl)
 export FLOW_ECO_HOLD_PORT_NETS = hold
+
+# The shift mode's hold check on the resets joins the func constraints for
+# the hold repair (route 13: rst_n into the synchronizer -5.1 ps at SS in
+# shift mode; flow/rbu_top/eco_modes.tcl)
+export FLOW_ECO_HOLD_MODES = $(BLOCK_DIR)/eco_modes.tcl
+
+# Clock gates whose port registers sit more than 30 ps after the port
+# registers' mean arrival on this repair's timing are driven flat and sized
+# to ICGx8DC (flow/lib/eco_clock.tcl). Signoff's bar is 44.4 ps; this
+# session's late arrival at SS read 73.4 ps where signoff read 65.5 ps on
+# route 13's latest port register, and the flat gate's net is timed on a
+# stale estimate until the next round's extraction.
+export FLOW_ECO_CLOCK_WINDOW = 30
+export FLOW_ECO_CLOCK_GATE_CELL = ICGx8DC_ASAP7_75t_SL
+
+# Nets still over the slew limit after sizing get repeaters at most 60 um
+# of wire apart, on those nets alone (route 13: 18 nets, 56 pins)
+export FLOW_ECO_SLEW_BUFFER_LENGTH = 60
