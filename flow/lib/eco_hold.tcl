@@ -584,10 +584,43 @@ while {[check_antennas] > 0 && $rounds < 5} {
   eco_detailed_route $arguments
   incr rounds
 }
+proc eco_route_violations {} {
+  set channel [open $::env(REPORTS_DIR)/5_eco_hold_drc.rpt]
+  set violations [regexp -all {violation type} [read $channel]]
+  close $channel
+  return $violations
+}
+
+# A route of the changed nets that ends with violations takes the same
+# fallback. In route 14's second round the route after a DRT-1231 retry
+# stayed at 324 violations (191 shorts) for its last passes, and the
+# round wrote that database; the first round's route of every net had
+# ended with none.
+if {$reroute eq "nets"} {
+  set violations [eco_route_violations]
+  if {$violations > 0} {
+    if {$fallback eq "keep" && $round > 1} {
+      utl::warn FLW 1018 "Hold ECO round $round: the route of the changed nets left $violations violations; the round is abandoned and the database of round [expr {$round - 1}] stands."
+      exit
+    }
+    set reroute all
+    eco_restore_rules
+    utl::warn FLW 1019 "Hold ECO round $round: the route of the changed nets left $violations violations; every net is routed again ([eco_destroy_all_wires] wires removed)."
+    detailed_route {*}$arguments
+    set rounds 0
+    while {[check_antennas] > 0 && $rounds < 5} {
+      repair_antennas
+      detailed_route {*}$arguments
+      incr rounds
+    }
+  }
+}
+# The rules taken off for the route of the changed nets go back on: the
+# second rounds of routes 13 and 14 wrote databases in which none of the
+# nine trunk and port nets kept its rule
+eco_restore_rules
 source_step_tcl POST DETAIL_ROUTE
-set channel [open $::env(REPORTS_DIR)/5_eco_hold_drc.rpt]
-set violations [regexp -all {violation type} [read $channel]]
-close $channel
+set violations [eco_route_violations]
 if {$violations > 0} {
   utl::warn FLW 966 "Hold ECO route left $violations violations (5_eco_hold_drc.rpt)."
 }

@@ -17,10 +17,14 @@ export FLOW_ECO_REPAIR_DESIGN = 0
 # the nets it changes
 export FLOW_ECO_HOLD_ROUNDS = 2
 
-# Where that route stops on a pin without an access point (DRT-1231, routes
-# 10 and 11), the second round is abandoned and the first round's database
-# stands: its route of every net ended with 183 violations in route 10
-export FLOW_ECO_HOLD_FALLBACK = keep
+# Where that route stops on a pin without an access point (DRT-1231) or
+# ends with violations, every net is routed again from its guide. In
+# route 10 such a route of every net ended with 183 violations in the
+# congested spine, and the second round was abandoned ("keep"); since the
+# placement density of route 12, each first round's route of every net
+# ended with none (routes 12 to 14), while route 14's
+# second round left 324 violations after a DRT-1231 retry
+export FLOW_ECO_HOLD_FALLBACK = all
 
 # Before that fallback, the net on the pin without an access point loses
 # its wire and the changed nets are routed again, up to four times on new
