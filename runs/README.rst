@@ -43,6 +43,7 @@ Record                 Level  Stage reached       Cells   WNS (ps)  TNS (ps)  Ho
 ``rbu_top_place_6``    top    detailed route      -       -50.3     -         -35.0      9         0    -
 ``rbu_top_route_12``   top    ECO, GDS, signoff   53,952  +5.7      0         -12.0      22        0    8,569
 ``rbu_top_route_13``   top    ECO, GDS, signoff   53,177  +4.8      0         passes     11        1    8,514
+``rbu_top_route_14``   top    ECO, GDS, signoff   53,294  +3.7      0         passes     11        0    8,519
 =====================  =====  ==================  ======  ========  ========  =========  ========  ===  ==========
 
 Area is standard-cell area without the SRAMs or slices. Overflow is the
@@ -95,7 +96,14 @@ route 13 carries the clock balance on the trunk's wire and the port nets
 held in the hold ECO; setup and hold pass in func mode at every corner in
 its signoff run, whose DRC deck found no marker, and its one router
 violation at the route stage was gone after the ECO
-(record ``rbu_top_route_13``).
+(record ``rbu_top_route_13``). Top route 14 is route 13's placement,
+tree and route with the hold ECO of commit 577708f: six late clock gates
+driven flat, repeaters on the nets still over the slew limit, and the
+shift mode's reset hold in the repair. Its second round's route of the
+changed nets left 324 violations; that database was routed again in full
+in a session of its own, as the fallback of commit ca48bb9 does, and its
+DRC column is that route. Hold passes in both modes at every corner in
+its signoff run (record ``rbu_top_route_14``).
 
 2 Other records
 ===============

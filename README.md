@@ -171,6 +171,28 @@ gives the release run's figures.
   56 pins miss the slew limit, worst the cloned gates' test enables; LVS
   and routing find nothing. Flat, hold in func mode, insertion (558.7 ps)
   and skew (99.4 ps) pass, and setup misses by 16.5 ps on a ray input.
+- **Flow changes after route 13** (record `rbu_top_route_14`). The hold
+  ECO drives clock gates flat whose port registers sit more than 30 ps
+  after the port registers' mean (their buffers go, the gate becomes
+  ICGx8DC), puts repeaters at most 60 um apart on the nets still over the
+  slew limit after sizing, and times the shift mode's reset hold in its
+  repair (commit 577708f). A route of the changed nets that leaves
+  violations now takes the fallback, a route of every net at the top, and
+  the rules taken off for that route go back on before the database is
+  written (commit ca48bb9).
+- Top route 14 (record `rbu_top_route_14`) is route 13's placement, tree
+  and route with that hold ECO. Its second round's route of the changed
+  nets left 324 violations, and that database was routed again in full,
+  as the new fallback does, to no violation. Its signoff run (`--record`)
+  ends with SIGNOFF OPEN, 25 checks passed, the first top run with no
+  failed check: setup (+3.7 ps) and hold (+0.5 ps at FF) pass in both
+  modes at every corner, and the DRC deck, LVS, routing and IR (1.16%)
+  pass. Open: port skew on one register (63.2 ps, below the one late gate
+  that the ECO did not drive flat; route 13: 62 registers), the clock pin
+  slew at TT on one flattened gate (64.7 ps on 20 pins), 41 slew pins led
+  by the cloned gates' test enable, and the throughput goal. Flat, hold
+  in func mode, insertion (559.1 ps) and skew (99.8 ps) pass; setup
+  misses by 20.8 ps on a ray input, timed from the flat mean arrival.
 - The top is still not signed off.
 
 ## Targets
