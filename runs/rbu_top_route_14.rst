@@ -227,7 +227,14 @@ flat design's mean clock arrival, 512.1 ps, which the slices' registers
 set; the top's own signoff counts from its own registers' mean and
 passes it. The shift-mode hold misses lie inside the slices.
 
-TARGETS_RESULT
+``make targets`` followed on the record run's bench logs. Every target
+but power passes, the clock target for the first time (flat insertion
+559.1 ps at ``u_fetch/column_desc[1740]`` against 590 ps, skew 99.8 ps
+against 100 ps, 280.0 ps inside a slice); utilization 52.9%, channels
+11.952 um, SLVT 13.9% and 16.0%, gating 99.2% flat, IR at the exact
+factor 2.106% (VDD) and 2.132% (VSS) against 3%, header latency 7
+cycles. Power stays open: idle 15.3% (13.91 of 90.68 mW) and a quarter
+of the rate 61.5% (55.79 mW), against 15% and 40%.
 
 6 Open
 ======
