@@ -244,8 +244,9 @@ of the rate 61.5% (55.79 mW), against 15% and 40%.
   flat, found clone 241's registers still 34.0 ps after the mean on the
   round's own timing and clone 172 under the window (probe on route 13's
   swap stage), so only the route's extraction shows clone 172 late. The
-  cause lies ahead of the gates: the long-net repair's two buffers above
-  ``clkbuf_leaf_69``, which the clock tree stage's balance does not see.
+  lateness comes from ahead of the gates: the long-net repair's two
+  buffers above ``clkbuf_leaf_69`` (83 ps), whose effect on the clock
+  tree stage's estimate was not read in this run.
 - Clock pin slew at TT on clone 396 (64.7 ps): an ICGx8DC drives 35
   registers flat; such a gate needs its registers split over two gates
   or one leaf level kept.
