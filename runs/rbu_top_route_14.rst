@@ -40,10 +40,12 @@ Gate (two buffer levels below each)     Port regs  After the mean (ps)
 The mean of the 2,213 port registers was 485.3 ps on that dump; no port
 register sat more than 25.6 ps before it. Gate clone 241's clock came
 through two of the tree's long-net repair buffers (``max_length40795``
-and ``max_length40794``, 83 ps together), and below the gate a root
+and ``max_length40794``, 89.4 ps from the first's input to the leaf
+buffer's), and below the gate a root
 buffer on 1.4 fF drove four leaf buffers of 7 to 9 registers each, 24 ps
-a level. 119 of the 126 gate groups on port paths have the same two
-levels; their gates' clock decides where they sit.
+a level. 119 of the 125 gates on port paths have the same two levels
+below them and 6 have none, so where a gate's own clock arrives decides
+where its registers sit.
 
 The 56 slew pins of signoff at SS lay on 18 nets. Apart from three nets
 from L1 ports, each is driven by a BUFx12 to BUFx24, an INVx6 or INVx13,
@@ -65,9 +67,8 @@ INVx6, 8 loads)
 into ``u_slice_3/age_limit[13]``)
 =======================================  =======  ==========  =====
 
-Between a third and two thirds of each route runs on M2 and M3. The
-route stage's repair and the ECO's sizing had already given them the
-largest drivers of their families.
+Between a fifth (``net48561``) and nine tenths (``net40672``) of each
+route runs on M2 and M3.
 
 3 ECO Changes
 =============
@@ -245,7 +246,7 @@ of the rate 61.5% (55.79 mW), against 15% and 40%.
   round's own timing and clone 172 under the window (probe on route 13's
   swap stage), so only the route's extraction shows clone 172 late. The
   lateness comes from ahead of the gates: the long-net repair's two
-  buffers above ``clkbuf_leaf_69`` (83 ps), whose effect on the clock
+  buffers above ``clkbuf_leaf_69`` (89.4 ps), whose effect on the clock
   tree stage's estimate was not read in this run.
 - Clock pin slew at TT on clone 396 (64.7 ps): an ICGx8DC drives 35
   registers flat; such a gate needs its registers split over two gates
