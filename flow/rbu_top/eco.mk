@@ -63,10 +63,11 @@ export FLOW_ECO_HOLD_MODES = $(BLOCK_DIR)/eco_modes.tcl
 
 # Clock gates whose port registers sit more than 30 ps after the port
 # registers' mean arrival on this repair's timing are driven flat and sized
-# to ICGx8DC (flow/lib/eco_clock.tcl). Signoff's bar is 44.4 ps; this
-# session's late arrival at SS read 73.4 ps where signoff read 65.5 ps on
-# route 13's latest port register, and the flat gate's net is timed on a
-# stale estimate until the next round's extraction.
+# to ICGx8DC (flow/lib/eco_clock.tcl). Signoff's bar is 44.4 ps; the
+# repair's late arrival at SS put clone 241's registers 73.9 ps after the
+# mean on route 13's route stage, where signoff read 65.5 ps on its final
+# database, and the flat gate's net is timed on a stale estimate until
+# the next round's extraction.
 export FLOW_ECO_CLOCK_WINDOW = 30
 export FLOW_ECO_CLOCK_GATE_CELL = ICGx8DC_ASAP7_75t_SL
 
