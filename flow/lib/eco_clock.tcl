@@ -4,7 +4,7 @@
 # Sourced by eco_hold.tcl. The port constraints count from the mean clock
 # arrival of the registers on port paths, and each of those registers must
 # sit within 5% of the period of that mean (44.4 ps at 1.125 GHz). In top
-# route 13 the 62 registers over it (49.3 to 65.5 ps after the mean at SS)
+# route 13 the 62 registers over it at SS (up to 65.5 ps after the mean)
 # all hung below three cloned clock gates, u_fetch/_5880__clone_241,
 # u_fetch/_5876__clone_172 and u_lanes/u_port_fifo_1/_5384__clone_400.
 # Their clock came through two of the long-net repair's buffers, and each
