@@ -1,6 +1,6 @@
-==========================================================
+================================================================
 Top Route Run 14: Late Gates, Long Nets and the Reset in the ECO
-==========================================================
+================================================================
 
 1 Run
 =====
@@ -22,20 +22,22 @@ its GDS was written anew, and its signoff was repeated with ``--record``
 =========================================
 
 A clock dump of route 13's final database on signoff's SS extraction
-(late arrivals with the 5% derate) put the 62 port registers over the bar
-below seven cloned gates, each with two levels of buffers below it:
+(late arrivals with the 5% derate) listed seven cloned gates whose port
+registers sat more than 26 ps after the port registers' mean, each with
+two levels of buffers below it. The 62 registers over the bar are those
+of the first three:
 
-======================================  =========  ==================
-Gate (two buffer levels below each)     Port regs  After the mean (ps)
-======================================  =========  ==================
-``u_fetch/_5880__clone_241``            29         +71.8 to +73.4
-``u_fetch/_5876__clone_172``            1          +69.1
-``u_lanes/u_port_fifo_1/_5384__clone_400``  32     +63.7 to +66.2
-``u_lanes/u_port_fifo_0/_5384__clone_342``  32     +35.7 to +37.2
-``u_lanes/u_port_fifo_1/_5384__clone_398``  32     +33.1 to +35.6
-``u_lanes/u_port_fifo_1/_5384__clone_396``  32     +29.2 to +34.8
-``u_lanes/u_port_fifo_0/_5384__clone_338``  32     +26.9 to +32.3
-======================================  =========  ==================
+==========================================  =========  ===================
+Gate (two buffer levels below each)         Port regs  After the mean (ps)
+==========================================  =========  ===================
+``u_fetch/_5880__clone_241``                29         +71.8 to +73.4
+``u_fetch/_5876__clone_172``                1          +69.1
+``u_lanes/u_port_fifo_1/_5384__clone_400``  32         +63.7 to +66.2
+``u_lanes/u_port_fifo_0/_5384__clone_342``  32         +35.7 to +37.2
+``u_lanes/u_port_fifo_1/_5384__clone_398``  32         +33.1 to +35.6
+``u_lanes/u_port_fifo_1/_5384__clone_396``  32         +29.2 to +34.8
+``u_lanes/u_port_fifo_0/_5384__clone_338``  32         +26.9 to +32.3
+==========================================  =========  ===================
 
 The mean of the 2,213 port registers was 485.3 ps on that dump; no port
 register sat more than 25.6 ps before it. Gate clone 241's clock came
@@ -49,24 +51,23 @@ where its registers sit.
 
 The 56 slew pins of signoff at SS lay on 18 nets. Apart from three nets
 from L1 ports, each is driven by a BUFx12 to BUFx24, an INVx6 or INVx13,
-and its route is far longer than its pins' box:
+and its route is far longer than its pins' box; eight of them:
 
-=======================================  =======  ==========  =====
-Net (driver)                             Wire um  HPWL (um)   Vias
-=======================================  =======  ==========  =====
-``net40672`` (``wire40672``, BUFx24,     246.4    84.9        259
-the cloned gates' test enable, 38 loads)
-``net32175`` (``place32175``, BUFx12)    303.2    135.2       107
-``net35607`` (``place35607``, BUFx16f)   220.0    126.5       134
-``net32128`` (``place32128``, BUFx12)    236.4    134.5       107
-``net31934`` (``place31934``, BUFx12)    221.8    135.5       141
-``net35834`` (``place35834``, BUFx12)    241.3    154.3       108
-``net1692`` (``u_port_fifo_1/_5275_``,   204.3    148.0       143
-INVx6, 8 loads)
-``net48561`` (``wire48561``, BUFx24,     211.8    179.9       94
-into ``u_slice_3/age_limit[13]``)
-=======================================  =======  ==========  =====
+============  ==================================  =======  ==========  =====
+Net           Driver                              Wire um  HPWL (um)   Vias
+============  ==================================  =======  ==========  =====
+``net40672``  ``wire40672``, BUFx24, test enable  246.4    84.9        259
+``net32175``  ``place32175``, BUFx12              303.2    135.2       107
+``net35607``  ``place35607``, BUFx16f             220.0    126.5       134
+``net32128``  ``place32128``, BUFx12              236.4    134.5       107
+``net31934``  ``place31934``, BUFx12              221.8    135.5       141
+``net35834``  ``place35834``, BUFx12              241.3    154.3       108
+``net1692``   ``u_port_fifo_1/_5275_``, INVx6     204.3    148.0       143
+``net48561``  ``wire48561``, BUFx24               211.8    179.9       94
+============  ==================================  =======  ==========  =====
 
+``net40672`` is the cloned gates' test enable (38 loads), ``net1692``
+has 8 loads, and ``net48561`` ends at ``u_slice_3/age_limit[13]``.
 Between a fifth (``net48561``) and nine tenths (``net40672``) of each
 route runs on M2 and M3.
 
