@@ -20,22 +20,35 @@
 # clone 241 from 621.2 to 588.2 ps and those of clone 400 from 608.5 to
 # 577.5 ps with ICGx8DC (the gate kept at ICGx4: 602.8 and 595.9 ps), the
 # slew at the registers 38.8 and 44.4 ps. Unset: no gate is touched.
+#
+# FLOW_ECO_CLOCK_GATE_FANOUT caps the registers on one flat gate: a gate
+# with more is split by its registers' places into groups of at most that
+# many, each on a copy of the gate (same clock, enable and test enable).
+# In route 14 one ICGx8DC on 35 registers over 95.7 um of wire (clone 396)
+# gave 64.7 ps of clock pin slew at TT against 60 ps, and the ICGx8DC's
+# clock pin (6.39 fF against 2.35 fF for ICGx5, the kit's TT Liberty) made
+# the leaf net that feeds it slower for its other gates.
 
 # Registers on port paths: the flops that a data input reaches or that
-# reach an output, clocked by clock. Clock, scan and test ports aside.
+# reach an output, clocked by clock, as signoff counts them: the scan
+# chains' ports are data ports too, and only the clocks and the inputs
+# under case analysis (scan_en and test_mode in every mode) are left out.
+# Route 14's ECO left the scan ports out and counted 2,205 registers where
+# signoff counted 2,217; the one register over signoff's bar there,
+# u_fetch/column_desc[1791], is a chain's last flop on scan_out[38], which
+# the ECO never timed (record rbu_top_route_15).
 proc eco_clock_port_registers {clock} {
   set inputs {}
   foreach port [all_inputs -no_clocks] {
-    if {![regexp {^(scan_|test_mode)} [get_full_name $port]]} {
+    set pin [sta::find_pin [get_full_name $port]]
+    if {$pin eq "NULL"} {
+      utl::error FLW 1020 "Clock ECO: input [get_full_name $port] has no pin to read its case value from."
+    }
+    if {[sta::pin_case_logic_value $pin] ni {0 1}} {
       lappend inputs $port
     }
   }
-  set outputs {}
-  foreach port [all_outputs] {
-    if {![regexp {^scan_} [get_full_name $port]]} {
-      lappend outputs $port
-    }
-  }
+  set outputs [all_outputs]
   set pins [concat [get_fanout -from $inputs -endpoints_only -flat] \
               [get_fanin -to $outputs -startpoints_only -flat]]
   set found [dict create]
@@ -149,10 +162,44 @@ proc eco_clock_late_gates {clock window} {
   return [dict keys $gates]
 }
 
+# Register pins split into groups of at most limit, by halving the group
+# across the longer side of its box at the median, until each part fits
+proc eco_clock_groups {sinks limit} {
+  if {[llength $sinks] <= $limit} {
+    return [list $sinks]
+  }
+  set points {}
+  foreach sink $sinks {
+    set box [[$sink getInst] getBBox]
+    lappend points [list [expr {([$box xMin] + [$box xMax]) / 2}] \
+                      [expr {([$box yMin] + [$box yMax]) / 2}] $sink]
+  }
+  set xs [lsort -integer [lmap point $points {lindex $point 0}]]
+  set ys [lsort -integer [lmap point $points {lindex $point 1}]]
+  set axis [expr {([lindex $xs end] - [lindex $xs 0]) >= ([lindex $ys end] - [lindex $ys 0]) ? 0 : 1}]
+  set sorted [lsort -integer -index $axis $points]
+  set half [expr {[llength $sorted] / 2}]
+  set first [lmap point [lrange $sorted 0 [expr {$half - 1}]] {lindex $point 2}]
+  set second [lmap point [lrange $sorted $half end] {lindex $point 2}]
+  return [concat [eco_clock_groups $first $limit] [eco_clock_groups $second $limit]]
+}
+
+# The middle of a group's register pins, in database units
+proc eco_clock_centre {sinks} {
+  set sum_x 0
+  set sum_y 0
+  foreach sink $sinks {
+    set box [[$sink getInst] getBBox]
+    incr sum_x [expr {([$box xMin] + [$box xMax]) / 2}]
+    incr sum_y [expr {([$box yMin] + [$box yMax]) / 2}]
+  }
+  return [list [expr {$sum_x / [llength $sinks]}] [expr {$sum_y / [llength $sinks]}]]
+}
+
 # Drives each gate flat and sizes it; returns the gates that changed. Run
 # after global_route -start_incremental, so that the router takes the
 # changed nets as new.
-proc eco_clock_flatten {gate_names cell} {
+proc eco_clock_flatten {gate_names cell {limit 0}} {
   set block [ord::get_db_block]
   set done {}
   foreach gate_name $gate_names {
@@ -194,6 +241,44 @@ proc eco_clock_flatten {gate_names cell} {
     }
     utl::info FLW 1009 "Clock ECO: gate $gate_name ($master, now $target) drives [llength $sinks] registers flat, [llength $buffers] buffers removed."
     lappend done $gate
+    if {$limit <= 0 || [llength $sinks] <= $limit} {
+      continue
+    }
+    # Split: the first group stays on the gate, each other group gets a
+    # copy of it, placed at the middle of its registers
+    set groups [eco_clock_groups $sinks $limit]
+    set target_master [[ord::get_db] findMaster $target]
+    lassign [eco_clock_centre [lindex $groups 0]] x y
+    $gate setLocation $x $y
+    set sizes [llength [lindex $groups 0]]
+    set part 0
+    foreach group [lrange $groups 1 end] {
+      incr part
+      set copy [odb::dbInst_create $block $target_master "${gate_name}_part$part"]
+      if {$copy eq "NULL"} {
+        utl::error FLW 1021 "Clock ECO: copy $part of gate $gate_name could not be made."
+      }
+      foreach terminal {CLK ENA SE} {
+        set input [[$gate findITerm $terminal] getNet]
+        if {$input eq "NULL"} {
+          utl::error FLW 1022 "Clock ECO: gate $gate_name has no net on $terminal to copy."
+        }
+        [$copy findITerm $terminal] connect $input
+      }
+      set output [odb::dbNet_create $block "${gate_name}_part${part}_gclk"]
+      $output setSigType CLOCK
+      [$copy findITerm GCLK] connect $output
+      foreach sink $group {
+        $sink disconnect
+        $sink connect $output
+      }
+      lassign [eco_clock_centre $group] x y
+      $copy setLocation $x $y
+      $copy setPlacementStatus PLACED
+      lappend done $copy
+      lappend sizes [llength $group]
+    }
+    utl::info FLW 1023 "Clock ECO: gate $gate_name split into [llength $groups] gates of [join $sizes {, }] registers."
   }
   return $done
 }

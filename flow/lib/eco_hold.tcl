@@ -248,6 +248,112 @@ proc eco_slew_buffering {length} {
   utl::info FLW 1011 "Slew buffering: [dict size $targets] nets over the slew limit, $added repeaters at most $length um apart."
   return $added
 }
+# Slew clusters
+# A net over the limit with more loads than FLOW_ECO_SLEW_CLUSTER_SIZE has
+# its loads split by place into groups of at most that many, each driven
+# by its own FLOW_ECO_SLEW_CLUSTER_CELL at the middle of its loads; the
+# net's driver then drives only those buffers. Repeaters along the net do
+# not shorten the wire to each load: in route 14 the cloned gates' test
+# enable kept 37 loads on one BUFx24 after the repeaters, and the router
+# took it on 247 um of wire, 178 um of them on M3, for 85 um between its
+# pins (575.1 ps at SS against 320 ps; record rbu_top_route_15). A net
+# driven by an input port gets one such buffer at the port's pin: route
+# 14's l1_rsp_data[335] and [406] ran 210 to 245 um from the pin to their
+# first cell and read 369 and 377 ps at SS. A net whose driver has less
+# than FLOW_ECO_SLEW_CLUSTER_SLACK ps of setup slack is left to the
+# repeaters, since the buffer adds a stage to its paths. Unset or 0: no
+# clusters.
+proc eco_slew_clusters {size cell} {
+  set block [ord::get_db_block]
+  set targets [dict create]
+  foreach name [eco_slew_pins] {
+    set pin [sta::find_pin $name]
+    if {$pin eq "NULL"} {
+      utl::error FLW 1026 "Slew clusters: pin $name of the slew report not found."
+    }
+    set net [$pin net]
+    if {$net eq "NULL"} {
+      continue
+    }
+    set driver [lindex [sta::net_driver_pins $net] 0]
+    if {$driver eq ""} {
+      continue
+    }
+    set slack [get_property $driver slack_max]
+    if {$slack ne "" && $slack ne "INF" && $slack < $::eco_slew_cluster_slack} {
+      continue
+    }
+    set db_net [sta::sta_to_db_net $net]
+    if {[$db_net getSigType] ne "SIGNAL"} {
+      continue
+    }
+    dict set targets [$db_net getName] $db_net
+  }
+  set master [[ord::get_db] findMaster $cell]
+  set nets 0
+  set added 0
+  dict for {name net} $targets {
+    set loads {}
+    foreach iterm [$net getITerms] {
+      if {[$iterm isInputSignal]} {
+        lappend loads $iterm
+      }
+    }
+    set ports [$net getBTerms]
+    if {[llength $ports] > 1 || ([llength $ports] == 0 && [llength $loads] <= $size)
+        || ([llength $ports] == 1 && [[lindex $ports 0] getIoType] ne "INPUT")} {
+      continue
+    }
+    incr nets
+    if {[llength $ports] == 1} {
+      # A port's net: one buffer at the port's pin takes every load
+      set groups [list $loads]
+      set box [[lindex [[lindex $ports 0] getBPins] 0] getBBox]
+      set places [list [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]]
+    } else {
+      set groups [eco_clock_groups $loads $size]
+      set places [lmap group $groups {eco_clock_centre $group}]
+    }
+    utl::info FLW 1031 "Slew clusters: net $name, [llength $loads] loads in [llength $groups] groups."
+    foreach group $groups place $places {
+      set index [llength [$block getInsts]]
+      while {[$block findInst "slew_cluster_$index"] ne "NULL" || [$block findNet "slew_cluster_$index"] ne "NULL"} {
+        incr index
+      }
+      set buffer [odb::dbInst_create $block $master "slew_cluster_$index"]
+      set output [odb::dbNet_create $block "slew_cluster_$index"]
+      if {$buffer eq "NULL" || $output eq "NULL"} {
+        utl::error FLW 1027 "Slew clusters: buffer slew_cluster_$index on net $name could not be made."
+      }
+      [$buffer findITerm A] connect $net
+      [$buffer findITerm Y] connect $output
+      foreach iterm $group {
+        $iterm disconnect
+        $iterm connect $output
+      }
+      lassign $place x y
+      $buffer setLocation $x $y
+      $buffer setPlacementStatus PLACED
+      incr added
+    }
+  }
+  utl::info FLW 1028 "Slew clusters: $nets nets over the slew limit with more than $size loads or on a port, $added buffers."
+  return $added
+}
+set slew_cluster_size [expr {[info exists ::env(FLOW_ECO_SLEW_CLUSTER_SIZE)] ? $::env(FLOW_ECO_SLEW_CLUSTER_SIZE) : 0}]
+if {![string is integer -strict $slew_cluster_size] || $slew_cluster_size < 0} {
+  utl::error FLW 1024 "FLOW_ECO_SLEW_CLUSTER_SIZE is '$slew_cluster_size', not a count of loads."
+}
+set ::eco_slew_cluster_slack [expr {[info exists ::env(FLOW_ECO_SLEW_CLUSTER_SLACK)] ? $::env(FLOW_ECO_SLEW_CLUSTER_SLACK) : 100.0}]
+if {![string is double -strict $::eco_slew_cluster_slack]} {
+  utl::error FLW 1032 "FLOW_ECO_SLEW_CLUSTER_SLACK is '$::eco_slew_cluster_slack', not a slack in ps."
+}
+if {$slew_cluster_size > 0} {
+  set slew_cluster_cell [expr {[info exists ::env(FLOW_ECO_SLEW_CLUSTER_CELL)] ? $::env(FLOW_ECO_SLEW_CLUSTER_CELL) : ""}]
+  if {[[ord::get_db] findMaster $slew_cluster_cell] eq "NULL"} {
+    utl::error FLW 1025 "FLOW_ECO_SLEW_CLUSTER_CELL is '$slew_cluster_cell', not a cell of the kit's libraries."
+  }
+}
 set slew_buffer_length [expr {[info exists ::env(FLOW_ECO_SLEW_BUFFER_LENGTH)] ? $::env(FLOW_ECO_SLEW_BUFFER_LENGTH) : 0}]
 if {![string is double -strict $slew_buffer_length] || $slew_buffer_length < 0} {
   utl::error FLW 1015 "FLOW_ECO_SLEW_BUFFER_LENGTH is '$slew_buffer_length', not a length in um."
@@ -282,6 +388,18 @@ if {$setup_moves ne ""} {
 }
 
 set slew_sizing [expr {[info exists ::env(FLOW_ECO_SLEW_SIZING)] && $::env(FLOW_ECO_SLEW_SIZING)}]
+
+# The slew steps work FLOW_ECO_SLEW_MARGIN inside the library's limit of
+# 320 ps, as the threshold-voltage pass does: on route 14's final database
+# signoff found 13 pins at SS 0.1 to 9.1 ps over the limit on nets that
+# this repair had left under it (record rbu_top_route_15)
+if {$slew_sizing || $slew_cluster_size > 0 || $slew_buffer_length > 0} {
+  set slew_margin [expr {[info exists ::env(FLOW_ECO_SLEW_MARGIN)] ? $::env(FLOW_ECO_SLEW_MARGIN) : 20.0}]
+  if {![string is double -strict $slew_margin] || $slew_margin < 0} {
+    utl::error FLW 1033 "FLOW_ECO_SLEW_MARGIN is '$slew_margin', not a margin in ps."
+  }
+  set_max_transition [expr {320.0 - $slew_margin}] [current_design]
+}
 if {$slew_sizing} {
   set slew_misses [sta::max_slew_violation_count]
   utl::info FLW 980 "Before slew sizing round $round: $slew_misses pins over the slew limit."
@@ -294,6 +412,10 @@ if {$round == 1 && [info exists ::env(FLOW_ECO_CLOCK_WINDOW)]} {
     utl::error FLW 1016 "FLOW_ECO_CLOCK_WINDOW is set without FLOW_ECO_CLOCK_GATE_CELL."
   }
   set late_gates [eco_clock_late_gates clk $::env(FLOW_ECO_CLOCK_WINDOW)]
+}
+set clock_gate_fanout [expr {[info exists ::env(FLOW_ECO_CLOCK_GATE_FANOUT)] ? $::env(FLOW_ECO_CLOCK_GATE_FANOUT) : 0}]
+if {![string is integer -strict $clock_gate_fanout] || $clock_gate_fanout < 0} {
+  utl::error FLW 1030 "FLOW_ECO_CLOCK_GATE_FANOUT is '$clock_gate_fanout', not a count of registers."
 }
 
 if {[eco_hold_figures "Before hold ECO round $round" $hold_margin] == 0 && $slew_misses == 0 && $setup_misses == 0
@@ -317,7 +439,8 @@ foreach inst [$block getInsts] {
 remove_fillers
 source_step_tcl PRE GLOBAL_ROUTE
 global_route -start_incremental
-set flat_gates [eco_clock_flatten $late_gates [expr {[llength $late_gates] ? $::env(FLOW_ECO_CLOCK_GATE_CELL) : ""}]]
+set flat_gates [eco_clock_flatten $late_gates [expr {[llength $late_gates] ? $::env(FLOW_ECO_CLOCK_GATE_CELL) : ""}] \
+                  $clock_gate_fanout]
 if {$repair_design && $round == 1} {
   repair_design -cap_margin 10
 }
@@ -330,6 +453,10 @@ if {$setup_misses} {
 if {$slew_sizing && $slew_misses > 0} {
   eco_slew_sizing 3
   utl::info FLW 981 "After slew sizing round $round: [sta::max_slew_violation_count] pins over the slew limit on the estimate."
+}
+if {$slew_cluster_size > 0 && [sta::max_slew_violation_count] > 0} {
+  eco_slew_clusters $slew_cluster_size $slew_cluster_cell
+  utl::info FLW 1029 "After slew clusters round $round: [sta::max_slew_violation_count] pins over the slew limit on the estimate."
 }
 if {$slew_buffer_length > 0 && [sta::max_slew_violation_count] > 0} {
   eco_slew_buffering $slew_buffer_length

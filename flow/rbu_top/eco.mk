@@ -62,15 +62,40 @@ export FLOW_ECO_HOLD_PORT_NETS = hold
 export FLOW_ECO_HOLD_MODES = $(BLOCK_DIR)/eco_modes.tcl
 
 # Clock gates whose port registers sit more than 30 ps after the port
-# registers' mean arrival on this repair's timing are driven flat and sized
-# to ICGx8DC (flow/lib/eco_clock.tcl). Signoff's bar is 44.4 ps; the
-# repair's late arrival at SS put clone 241's registers 73.9 ps after the
-# mean on route 13's route stage, where signoff read 65.5 ps on its final
-# database, and the flat gate's net is timed on a stale estimate until
-# the next round's extraction.
+# registers' mean arrival on this repair's timing are driven flat
+# (flow/lib/eco_clock.tcl). Signoff's bar is 44.4 ps; the repair's late
+# arrival at SS put clone 241's registers 73.9 ps after the mean on route
+# 13's route stage, where signoff read 65.5 ps on its final database, and
+# the flat gate's net is timed on a stale estimate until the next round's
+# extraction.
 export FLOW_ECO_CLOCK_WINDOW = 30
-export FLOW_ECO_CLOCK_GATE_CELL = ICGx8DC_ASAP7_75t_SL
 
-# Nets still over the slew limit after sizing get repeaters at most 60 um
+# A flat gate drives at most 18 registers; one with more is split by place
+# over copies of itself. Route 14's ICGx8DC on 35 registers (clone 396)
+# read 64.7 ps of clock pin slew at TT against 60 ps, on 95.7 um of wire.
+# Each gate is an ICGx5: on 17 or 18 registers (about 23 fF with half the
+# wire) the kit's TT table gives it 35.6 ps at its pin, and its clock pin
+# is 2.35 fF against the ICGx8DC's 6.39 fF, which had made the leaf net
+# above clone 241 slower for the other gate on it (record rbu_top_route_15)
+export FLOW_ECO_CLOCK_GATE_CELL = ICGx5_ASAP7_75t_SL
+export FLOW_ECO_CLOCK_GATE_FANOUT = 18
+
+# Nets over the slew limit after sizing with more than 8 loads have their
+# loads split by place into groups of at most 8, each behind a BUFx4f at
+# its middle, and a net from an input port gets such a buffer at its pin.
+# Route 14's 28 test-enable pins over the limit all hung on one net of 37
+# clock gates, which the repeaters left whole (flow/lib/eco_hold.tcl). A
+# group of 8 test enables with its wire is about 10 fF, which a BUFx4f
+# drives well inside the limit. Nets with less than 100 ps of setup slack
+# are left to the repeaters.
+export FLOW_ECO_SLEW_CLUSTER_SIZE = 8
+export FLOW_ECO_SLEW_CLUSTER_CELL = BUFx4f_ASAP7_75t_R
+export FLOW_ECO_SLEW_CLUSTER_SLACK = 100
+
+# Nets still over the slew limit after that get repeaters at most 60 um
 # of wire apart, on those nets alone (route 13: 18 nets, 56 pins)
 export FLOW_ECO_SLEW_BUFFER_LENGTH = 60
+
+# The slew steps work 20 ps inside the library's limit, as the
+# threshold-voltage pass does (flow/lib/eco.tcl)
+export FLOW_ECO_SLEW_MARGIN = 20

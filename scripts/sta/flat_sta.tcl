@@ -182,6 +182,22 @@ if {$unannotated || $partial} {
 set_timing_derate -early 0.90 -cell_delay [get_lib_cells */fakeram_256x64]
 set_timing_derate -late  1.10 -cell_delay [get_lib_cells */fakeram_256x64]
 
+# With scan_en or test_mode held at 1, every clock gate's SE is constant 1,
+# and OpenSTA then passes no rising edge from CLK to GCLK, which leaves the
+# gated registers unclocked. The gates' SE pins get a case value of 0
+# instead, so the clock passes on the unknown enable, with the same delay.
+# They are set ahead of the SDC: its port budgets count from the mean
+# arrival at the registers, and with the gated registers unclocked that
+# mean was taken over the ungated ones alone. On top route 14 the shift
+# mode's clk_reg inputs were so timed from u_reg_block/u_snap_ack_sync at
+# 158.2 ps, against signoff's reference, u_reg_block/counts[130] at 235.0
+# ps, and reg_wdata read -42.3 ps of hold at SS (record rbu_top_route_15).
+set held_gates [get_pins -quiet -of_objects [get_cells -hierarchical -quiet -filter "ref_name =~ ICG*"] -filter "direction == input && name == SE"]
+if {$mode eq "shift" && [llength $held_gates]} {
+  set_case_analysis 0 $held_gates
+  puts "gates       [llength $held_gates] clock gate enables set to 0 so that the clock passes"
+}
+
 # at_mean_arrival in the SDC measures the propagated tree only once it is
 # told the tree is built
 set ::clock_tree_built 1
@@ -192,16 +208,6 @@ if {$unmatched} {
   fail "$unmatched names in $sdc match nothing"
 }
 set_propagated_clock [all_clocks]
-
-# With scan_en or test_mode held at 1, every clock gate's SE is constant 1,
-# and OpenSTA then passes no rising edge from CLK to GCLK, which leaves the
-# gated registers unclocked. The gates' SE pins get a case value of 0
-# instead, so the clock passes on the unknown enable, with the same delay.
-set held_gates [get_pins -quiet -of_objects [get_cells -hierarchical -quiet -filter "ref_name =~ ICG*"] -filter "direction == input && name == SE"]
-if {$mode eq "shift" && [llength $held_gates]} {
-  set_case_analysis 0 $held_gates
-  puts "gates       [llength $held_gates] clock gate enables set to 0 so that the clock passes"
-}
 
 foreach clock [all_clocks] {
   puts [format "clock       %-8s period %.2f ps" [get_name $clock] [sta::time_sta_ui [$clock period]]]
