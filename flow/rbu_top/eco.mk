@@ -87,7 +87,8 @@ export FLOW_ECO_CLOCK_GATE_FANOUT = 18
 # clock gates, which the repeaters left whole (flow/lib/eco_hold.tcl). A
 # group of 8 test enables with its wire is about 10 fF, which a BUFx4f
 # drives well inside the limit. Nets with less than 100 ps of setup slack
-# are left to the repeaters.
+# are left to the repeaters, except those from a port (route 13's swap
+# stage: 18 pins over on port nets after sizing, such as l1_rsp_data's)
 export FLOW_ECO_SLEW_CLUSTER_SIZE = 8
 export FLOW_ECO_SLEW_CLUSTER_CELL = BUFx4f_ASAP7_75t_R
 export FLOW_ECO_SLEW_CLUSTER_SLACK = 100
