@@ -129,8 +129,10 @@ The first round, on route 13's swap stage::
 
 The slow corner's 42 endpoints below the margin include ``rst_n`` into
 the reset synchroniser (route 13: 41). Clone 172 of route 13's table was
-not selected: on the route stage's extraction its one port register sat
-within 30 ps of the mean. The route of every net took 42.3 minutes
+not selected. The register over the bar at signoff hangs below clone 173
+and drives only ``scan_out[38]``, and this ECO left the scan ports out of
+its port registers, so it never timed that register (corrected in record
+rbu_top_route_15, section 2). The route of every net took 42.3 minutes
 (route 13: 63.7).
 
 The second round found 28 endpoints below the margin at FF (-3.9 ps),
@@ -196,14 +198,13 @@ pins over the slew limit, SS/TT/FF     56 / 51 / 57           41 / 29 / 52
 - Hold passes in both modes at every corner, the first run to do so: the
   reset's shift-mode hold was repaired by the ECO.
 - The one port register over the bar, ``u_fetch/column_desc[1791]`` at
-  522.0 ps against the mean 458.7 ps at SS, hangs below gate clone 172,
-  the one gate of section 2 that was not driven flat. A clock dump of the
-  final database puts it 74.3 to 76.3 ps after the port registers' mean
-  (late, derated; clone 241's registers sat at +71.8 to +73.4 ps in
-  route 13). Clone 172 shares the leaf net ``clkbuf_leaf_69`` with clone
-  241, whose ICGx8DC input made that net heavier (22.0 fF, 17.4 fF
-  before), so the gate came later after the selection, which had been
-  made before any gate changed.
+  522.0 ps against the mean 458.7 ps at SS, hangs below gate clone 173,
+  two buffer levels under it; this record first named clone 172, which
+  shares the same leaf net. It is a scan chain's last flop on
+  ``scan_out[38]``, which this ECO did not count as a port register
+  (record rbu_top_route_15, section 2). Clones 172 and 173 share the
+  leaf net ``clkbuf_leaf_69`` with clone 241, whose ICGx8DC input made
+  that net heavier (22.0 fF, 17.4 fF before).
 - The 20 clock pins over 60 ps at TT all hang on clone 396's net, an
   ICGx8DC on 35 registers; the placement estimate had read 38.8 to 44.4
   ps at SS on two such gates.
@@ -227,7 +228,10 @@ The flat setup miss is the path of route 13, ``ray_in1_inst[23]`` into
 ``u_crossbar/u_skid_1/head_slice[2]``. Its input delay counts from the
 flat design's mean clock arrival, 512.1 ps, which the slices' registers
 set; the top's own signoff counts from its own registers' mean and
-passes it. The shift-mode hold misses lie inside the slices.
+passes it. The shift-mode hold misses are the top's ``reg_wdata``
+inputs on ``clk_reg``; this record first placed them inside the slices.
+They came from the flat script, which took the mean arrival with the
+gated registers unclocked (record rbu_top_route_15, section 2).
 
 ``make targets`` followed on the record run's bench logs. Every target
 but power passes, the clock target for the first time (flat insertion
@@ -241,21 +245,17 @@ of the rate 61.5% (55.79 mW), against 15% and 40%.
 6 Open
 ======
 
-- Port register skew on one register below clone 172 (63.2 ps at SS). A
-  second selection in the same session, after the six gates were driven
-  flat, found clone 241's registers still 34.0 ps after the mean on the
-  round's own timing and clone 172 under the window (probe on route 13's
-  swap stage), so only the route's extraction shows clone 172 late. The
-  lateness comes from ahead of the gates: the long-net repair's two
-  buffers above ``clkbuf_leaf_69`` (89.4 ps), whose effect on the clock
-  tree stage's estimate was not read in this run.
+- Port register skew on one register below clone 173 (63.2 ps at SS),
+  a scan chain's last flop, which the ECO did not count as a port
+  register (record rbu_top_route_15). Its gate sits behind the long-net
+  repair's two buffers above ``clkbuf_leaf_69`` (89.4 ps).
 - Clock pin slew at TT on clone 396 (64.7 ps): an ICGx8DC drives 35
   registers flat; such a gate needs its registers split over two gates
   or one leaf level kept.
 - Slew: 41 pins at SS, led by the cloned gates' test enable, which needs
   a buffer tree of its own at the clock tree stage.
-- Flat setup on a ray input (-20.8 ps) and flat shift-mode hold inside
-  the slices (-42.3 ps).
+- Flat setup on a ray input (-20.8 ps) and flat shift-mode hold on the
+  top's ``reg_wdata`` inputs (-42.3 ps).
 - Each ECO change to ``flow/lib/eco_hold.tcl`` reruns the slice's ECO,
   whose GDS is then written anew, so the slice's signoff is repeated
   before the top's.

@@ -318,12 +318,14 @@ proc eco_slew_clusters {size cell} {
     }
     utl::info FLW 1031 "Slew clusters: net $name, [llength $loads] loads in [llength $groups] groups."
     foreach group $groups place $places {
+      # An instance and a net may not share a name: the netlist puts both
+      # in one scope, and signoff then found no parasitics for the net
       set index [llength [$block getInsts]]
-      while {[$block findInst "slew_cluster_$index"] ne "NULL" || [$block findNet "slew_cluster_$index"] ne "NULL"} {
+      while {[$block findInst "slew_cluster_$index"] ne "NULL" || [$block findNet "slew_cluster_net_$index"] ne "NULL"} {
         incr index
       }
       set buffer [odb::dbInst_create $block $master "slew_cluster_$index"]
-      set output [odb::dbNet_create $block "slew_cluster_$index"]
+      set output [odb::dbNet_create $block "slew_cluster_net_$index"]
       if {$buffer eq "NULL" || $output eq "NULL"} {
         utl::error FLW 1027 "Slew clusters: buffer slew_cluster_$index on net $name could not be made."
       }
