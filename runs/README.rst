@@ -44,6 +44,7 @@ Record                 Level  Stage reached       Cells   WNS (ps)  TNS (ps)  Ho
 ``rbu_top_route_12``   top    ECO, GDS, signoff   53,952  +5.7      0         -12.0      22        0    8,569
 ``rbu_top_route_13``   top    ECO, GDS, signoff   53,177  +4.8      0         passes     11        1    8,514
 ``rbu_top_route_14``   top    ECO, GDS, signoff   53,294  +3.7      0         passes     11        0    8,519
+``rbu_top_route_15``   top    ECO, GDS, signoff   53,395  +6.0      0         passes     11        0    8,529
 =====================  =====  ==================  ======  ========  ========  =========  ========  ===  ==========
 
 Area is standard-cell area without the SRAMs or slices. Overflow is the
@@ -103,7 +104,14 @@ shift mode's reset hold in the repair. Its second round's route of the
 changed nets left 324 violations; that database was routed again in full
 in a session of its own, as the fallback of commit ca48bb9 does, and its
 DRC column is that route. Hold passes in both modes at every corner in
-its signoff run (record ``rbu_top_route_14``).
+its signoff run (record ``rbu_top_route_14``). Top route 15 is route 13's
+placement, tree, route and swap stage with the hold ECO of commit
+fda2f76: the port registers counted as signoff counts them, the gates
+that it drives flat split at 18 registers on ICGx5, and nets over the
+slew limit split by place behind buffers. Its DRC column is the second
+round's route of the changed nets. Port skew and clock pin slew pass in
+its signoff run, and one slice input stays 0.1 ps over its slew limit
+(record ``rbu_top_route_15``).
 
 2 Other records
 ===============

@@ -193,6 +193,30 @@ gives the release run's figures.
   by the cloned gates' test enable, and the throughput goal. Flat, hold
   in func mode, insertion (559.1 ps) and skew (99.8 ps) pass; setup
   misses by 20.8 ps on a ray input, timed from the flat mean arrival.
+- **Flow changes after route 14** (record `rbu_top_route_15`). The hold
+  ECO counts the port registers as signoff counts them, scan ports
+  included: route 14's one register over the port-skew bar is a scan
+  chain's last flop on `scan_out[38]`, which the ECO had never timed.
+  The gates that it drives flat are ICGx5, split by place at 18
+  registers. Nets over the slew limit with more than 8 loads are split by
+  place into groups behind a BUFx4f each, a net from an input port gets
+  a buffer toward its pin, and the slew steps work 20 ps inside the
+  limit (commits 2c35839, 67dd70a, fda2f76). `make flat-sta` now sets
+  the clock gates' test-enable case before it reads the SDC in shift
+  mode: route 14's flat shift-mode hold miss (-42.3 ps) came from a
+  reference register chosen while the gated registers were unclocked.
+- Top route 15 (record `rbu_top_route_15`) is route 13's placement,
+  tree, route and swap stage with that hold ECO. Its signoff run
+  (`--record`) ends with SIGNOFF OPEN, 26 checks passed: setup (+6.0
+  ps) and hold (+2.1 ps) in both modes at every corner, port skew (38.5
+  ps against 44.4 ps), clock pin slew (39.7 ps at TT), the DRC deck, LVS,
+  routing and IR (1.13% VDD, 1.16% VSS) pass. Open: one slice input 0.1
+  ps over its 100 ps slew limit (`u_slice_7/desc_data[173]`, a net with
+  72 um on M3), and the throughput goal. Flat, hold in both modes and
+  insertion (559.4 ps) pass; setup misses by 14.0 ps on input ports,
+  timed from the flat mean arrival, and skew by 1.1 ps (101.1 ps).
+  `make targets`: every target passes but the clock target (the same
+  skew) and power (idle 15.3%, quarter rate 61.5%).
 - The top is still not signed off.
 
 ## Targets
