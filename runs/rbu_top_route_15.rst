@@ -6,7 +6,7 @@ Top Route Run 15: Port Registers as Signoff Counts Them, Split Gates
 =====
 
 Route 15 is route 13's placement, clock tree, route and threshold-voltage
-stage with the hold ECO of commit 67dd70a (section 3). Its build folder
+stage with the hold ECO of commit fda2f76 (section 3). Its build folder
 was a copy of route 14's, which holds route 13's stages up to
 ``5_4_eco_swap.odb`` and its extraction ``5_eco.spef``.
 ``flow/lib/eco.tcl`` and ``flow/lib/eco_apply.tcl`` are unchanged, so
@@ -40,16 +40,16 @@ M3, 52.3 um between its pins). The ICGx8DC's clock pin is 6.39 fF and
 the ICGx5's 2.35 fF (the kit's SLVT TT Liberty), and the kit's TT table
 gives an ICGx5 on 23 fF 35.6 ps at its pin, an ICGx8DC on 46 fF 40.8 ps.
 
-Slew. Of route 14's 41 pins at SS, 28 were clock gates' ``SE`` pins and
-one the input of ``wire40671``, and all 29 hang on one net, ``net40672``:
+Slew. Of route 14's 41 pins at SS, 25 were clock gates' ``SE`` pins and
+one the input of ``wire40671``, and all 26 hang on one net, ``net40672``:
 a BUFx24 (``wire40672``) driving 37 gates' test enables and
 ``wire40671``, 247.3 um of wire with 178 um on M3, for 84.9 um between
 its pins. Repeaters along that net do not shorten the wire to each load.
-Five more were on nets driven by input ports: ``l1_rsp_data[335]`` and
-``[406]`` ran 245.4 and 209.7 um, mostly on M5, from the pin to their
-first cell (``wire48958`` and ``hold44099``, 369.2 and 377.0 ps). The
-remaining eleven were at most 9.1 ps over, on nets that the ECO's repair
-had left under the limit.
+Five more were on nets driven by input ports, led by ``input276/A``
+(411.5 ps); ``l1_rsp_data[335]`` and ``[406]`` ran 245.4 and 209.7 um,
+mostly on M5, from the pin to their first cell (``wire48958`` and
+``hold44099``, 369.2 and 377.0 ps). The remaining ten were at most 9.1
+ps over, on nets that the ECO's repair had left under the limit.
 
 Flat hold in shift mode. The 39 endpoints of ``make flat-sta`` at SS in
 shift mode (-42.3 ps) are not inside the slices, as route 14's record

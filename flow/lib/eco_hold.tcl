@@ -254,9 +254,10 @@ proc eco_slew_buffering {length} {
 # by its own FLOW_ECO_SLEW_CLUSTER_CELL at the middle of its loads; the
 # net's driver then drives only those buffers. Repeaters along the net do
 # not shorten the wire to each load: in route 14 the cloned gates' test
-# enable kept 37 loads on one BUFx24 after the repeaters, and the router
-# took it on 247 um of wire, 178 um of them on M3, for 85 um between its
-# pins (575.1 ps at SS against 320 ps; record rbu_top_route_15). A net
+# enable kept 37 gates and a buffer on one BUFx24 after the repeaters, and
+# the router took it on 247 um of wire, 178 um of them on M3, for 85 um
+# between its pins (575.1 ps at SS against 320 ps; record
+# rbu_top_route_15). A net
 # driven by an input port gets one such buffer at the port's pin: route
 # 14's l1_rsp_data[335] and [406] ran 210 to 245 um from the pin to their
 # first cell and read 369 and 377 ps at SS; the repeaters that follow can

@@ -83,7 +83,7 @@ export FLOW_ECO_CLOCK_GATE_FANOUT = 18
 # Nets over the slew limit after sizing with more than 8 loads have their
 # loads split by place into groups of at most 8, each behind a BUFx4f at
 # its middle, and a net from an input port gets such a buffer at its pin.
-# Route 14's 28 test-enable pins over the limit all hung on one net of 37
+# Route 14's 25 test-enable pins over the limit all hung on one net of 37
 # clock gates, which the repeaters left whole (flow/lib/eco_hold.tcl). A
 # group of 8 test enables with its wire is about 10 fF, which a BUFx4f
 # drives well inside the limit. Nets with less than 100 ps of setup slack
