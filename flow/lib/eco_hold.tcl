@@ -257,14 +257,14 @@ proc eco_slew_buffering {length} {
 # enable kept 37 gates and a buffer on one BUFx24 after the repeaters, and
 # the router took it on 247 um of wire, 178 um of them on M3, for 85 um
 # between its pins (575.1 ps at SS against 320 ps; record
-# rbu_top_route_15). A net
-# driven by an input port gets one such buffer at the port's pin: route
-# 14's l1_rsp_data[335] and [406] ran 210 to 245 um from the pin to their
-# first cell and read 369 and 377 ps at SS; the repeaters that follow can
-# then split the buffer's long net, which they leave alone while a port
-# drives it. Any other net whose driver has less than
-# FLOW_ECO_SLEW_CLUSTER_SLACK ps of setup slack is left to the repeaters,
-# since the buffer adds a stage to its paths. Unset or 0: no clusters.
+# rbu_top_route_15). A net driven by an input port gets one such buffer at
+# the port's pin: route 14's l1_rsp_data[335] and [406] ran 210 to 245 um
+# from the pin to their first cell and read 369 and 377 ps at SS; the
+# repeaters that follow can then split the buffer's long net, which they
+# leave alone while a port drives it. Any other net whose driver has less
+# than FLOW_ECO_SLEW_CLUSTER_SLACK ps of setup slack is left to the
+# repeaters, since the buffer adds a stage to its paths. Unset or 0: no
+# clusters.
 proc eco_slew_clusters {size cell} {
   set block [ord::get_db_block]
   set targets [dict create]
