@@ -119,8 +119,9 @@ proc eco_clock_below {gate} {
   return [list $sinks $buffers]
 }
 
-# The gates to drive flat: {gate name {registers latest}}
-proc eco_clock_late_gates {clock window} {
+# The gates to drive flat: those of port registers later than window
+# after their mean, and those of any register later than bound
+proc eco_clock_late_gates {clock window {bound ""}} {
   set registers [eco_clock_port_registers $clock]
   if {[dict size $registers] == 0} {
     utl::error FLW 1001 "Clock ECO: no register on a port path found for $clock."
@@ -159,7 +160,49 @@ proc eco_clock_late_gates {clock window} {
     utl::info FLW 1005 [format "Clock ECO: gate %s, latest port register %.1f ps after the mean." \
       $gate_name [expr {$latest - $mean}]]
   }
-  return [dict keys $gates]
+  if {$bound eq ""} {
+    return [dict keys $gates]
+  }
+
+  # Every register later than the bound
+  set checked 0
+  set over [dict create]
+  foreach pin [get_pins -hierarchical */CLK] {
+    set inst [$pin instance]
+    if {[string match ICG* [get_property $inst ref_name]]
+        || $clock ni [lmap item [get_property $pin clocks] {get_name $item}]} {
+      continue
+    }
+    incr checked
+    set arrival [get_property $pin arrival_max_rise]
+    if {$arrival eq "" || $arrival eq "INF" || $arrival eq "-INF"} {
+      utl::error FLW 1041 "Clock ECO: [get_full_name $pin] has no clock arrival."
+    }
+    if {$arrival <= $bound} {
+      continue
+    }
+    set gate [eco_clock_gate_of $pin]
+    if {$gate eq ""} {
+      utl::warn FLW 1042 [format "Clock ECO: %s at %.1f ps has no clock gate above it through buffers alone." \
+        [get_full_name $pin] $arrival]
+      continue
+    }
+    set gate_name [$gate getName]
+    if {[dict exists $gates $gate_name]} {
+      continue
+    }
+    set latest [expr {[dict exists $over $gate_name] ? max([dict get $over $gate_name], $arrival) : $arrival}]
+    dict set over $gate_name $latest
+  }
+  if {$checked == 0} {
+    utl::error FLW 1043 "Clock ECO: no register found on $clock."
+  }
+  utl::info FLW 1044 [format "Clock ECO: %d registers on %s; %d more gates with a register later than %.1f ps." \
+    $checked $clock [dict size $over] $bound]
+  dict for {gate_name latest} $over {
+    utl::info FLW 1045 [format "Clock ECO: gate %s, latest register at %.1f ps." $gate_name $latest]
+  }
+  return [concat [dict keys $gates] [dict keys $over]]
 }
 
 # Register pins split into groups of at most limit, by halving the group

@@ -46,8 +46,8 @@ set_propagated_clock [all_clocks]
 source $::env(PLATFORM_DIR)/setRC.tcl
 set_dont_use $::env(DONT_USE_CELLS)
 
-# FLOW_ECO_HOLD_MODES: scripts that add other modes' hold checks to the
-# func constraints, for this repair only
+# FLOW_ECO_HOLD_MODES: scripts that add other modes' hold checks, or a
+# flat reference, to the func constraints, for this repair only
 if {[info exists ::env(FLOW_ECO_HOLD_MODES)]} {
   foreach script $::env(FLOW_ECO_HOLD_MODES) {
     if {![file exists $script]} {
@@ -100,18 +100,41 @@ if {$repair_design && $round == 1} {
 # A driver of a net over the slew limit moves to the next larger drive of
 # its own cell family and threshold voltage. Nets driven by a port are
 # left, since only the placement of their input buffer can shorten them.
+#
+# A pin whose own limit lies below the design's, a slice input at 100 ps
+# in the slice's view, is taken FLOW_ECO_SLEW_PIN_MARGIN ps inside that
+# limit: the design's margin lowers the design's limit alone. On route 15
+# signoff read u_slice_7/desc_data[173] at 100.1 ps at SS, on a net that
+# the ECO had left, with 19 more slice inputs between 90 and 100 ps
+# (record rbu_top_route_16). Those pins are read from the worst
+# FLOW_ECO_SLEW_PIN_COUNT slacks of the slew report.
 proc eco_slew_pins {} {
+  set margin $::eco_slew_pin_margin
   sta::redirect_string_begin
-  report_check_types -max_slew -violators
+  if {$margin > 0} {
+    report_check_types -max_slew -max_count $::eco_slew_pin_count
+  } else {
+    report_check_types -max_slew -violators
+  }
   set text [sta::redirect_string_end]
   set pins {}
+  set listed 0
+  set last ""
   foreach line [split $text \n] {
-    if {[regexp {^\s*(\S+)\s+[0-9.]+\s+[0-9.]+\s+-[0-9.]+ \(VIOLATED\)} $line -> pin]} {
+    if {![regexp {^\s*(\S+)\s+([0-9.]+)\s+([0-9.]+)\s+(-?[0-9.]+) \((VIOLATED|MET)\)} $line -> pin limit slew slack]} {
+      continue
+    }
+    incr listed
+    set last $slack
+    if {$slack < 0 || ($margin > 0 && $limit < $::eco_slew_design_limit - 0.01 && $slack < $margin)} {
       lappend pins $pin
     }
   }
   if {[llength $pins] == 0 && [sta::max_slew_violation_count] > 0} {
     utl::error FLW 982 "Slew sizing: the slew report lists no pin the parser reads, against [sta::max_slew_violation_count] violations."
+  }
+  if {$margin > 0 && $listed == $::eco_slew_pin_count && $last < $margin} {
+    utl::error FLW 1037 "Slew pins: the $listed worst slacks end at $last ps, inside the pin margin of $margin ps; raise FLOW_ECO_SLEW_PIN_COUNT."
   }
   return $pins
 }
@@ -398,6 +421,7 @@ set slew_sizing [expr {[info exists ::env(FLOW_ECO_SLEW_SIZING)] && $::env(FLOW_
 # 320 ps, as the threshold-voltage pass does: on route 14's final database
 # signoff found 13 pins at SS 0.1 to 9.1 ps over the limit on nets that
 # this repair had left under it (record rbu_top_route_15)
+set slew_margin 0.0
 if {$slew_sizing || $slew_cluster_size > 0 || $slew_buffer_length > 0} {
   set slew_margin [expr {[info exists ::env(FLOW_ECO_SLEW_MARGIN)] ? $::env(FLOW_ECO_SLEW_MARGIN) : 20.0}]
   if {![string is double -strict $slew_margin] || $slew_margin < 0} {
@@ -405,8 +429,20 @@ if {$slew_sizing || $slew_cluster_size > 0 || $slew_buffer_length > 0} {
   }
   set_max_transition [expr {320.0 - $slew_margin}] [current_design]
 }
+set ::eco_slew_design_limit [expr {320.0 - $slew_margin}]
+set ::eco_slew_pin_margin [expr {[info exists ::env(FLOW_ECO_SLEW_PIN_MARGIN)] ? $::env(FLOW_ECO_SLEW_PIN_MARGIN) : 0.0}]
+if {![string is double -strict $::eco_slew_pin_margin] || $::eco_slew_pin_margin < 0} {
+  utl::error FLW 1038 "FLOW_ECO_SLEW_PIN_MARGIN is '$::eco_slew_pin_margin', not a margin in ps."
+}
+set ::eco_slew_pin_count [expr {[info exists ::env(FLOW_ECO_SLEW_PIN_COUNT)] ? $::env(FLOW_ECO_SLEW_PIN_COUNT) : 2000}]
+if {![string is integer -strict $::eco_slew_pin_count] || $::eco_slew_pin_count < 1} {
+  utl::error FLW 1039 "FLOW_ECO_SLEW_PIN_COUNT is '$::eco_slew_pin_count', not a count of pins."
+}
+proc eco_slew_count {} {
+  return [llength [eco_slew_pins]]
+}
 if {$slew_sizing} {
-  set slew_misses [sta::max_slew_violation_count]
+  set slew_misses [eco_slew_count]
   utl::info FLW 980 "Before slew sizing round $round: $slew_misses pins over the slew limit."
 }
 
@@ -416,7 +452,11 @@ if {$round == 1 && [info exists ::env(FLOW_ECO_CLOCK_WINDOW)]} {
   if {![info exists ::env(FLOW_ECO_CLOCK_GATE_CELL)]} {
     utl::error FLW 1016 "FLOW_ECO_CLOCK_WINDOW is set without FLOW_ECO_CLOCK_GATE_CELL."
   }
-  set late_gates [eco_clock_late_gates clk $::env(FLOW_ECO_CLOCK_WINDOW)]
+  set latest_bound [expr {[info exists ::env(FLOW_ECO_CLOCK_LATEST)] ? $::env(FLOW_ECO_CLOCK_LATEST) : ""}]
+  if {$latest_bound ne "" && (![string is double -strict $latest_bound] || $latest_bound <= 0)} {
+    utl::error FLW 1046 "FLOW_ECO_CLOCK_LATEST is '$latest_bound', not an arrival in ps."
+  }
+  set late_gates [eco_clock_late_gates clk $::env(FLOW_ECO_CLOCK_WINDOW) $latest_bound]
 }
 set clock_gate_fanout [expr {[info exists ::env(FLOW_ECO_CLOCK_GATE_FANOUT)] ? $::env(FLOW_ECO_CLOCK_GATE_FANOUT) : 0}]
 if {![string is integer -strict $clock_gate_fanout] || $clock_gate_fanout < 0} {
@@ -457,15 +497,15 @@ if {$setup_misses} {
 }
 if {$slew_sizing && $slew_misses > 0} {
   eco_slew_sizing 3
-  utl::info FLW 981 "After slew sizing round $round: [sta::max_slew_violation_count] pins over the slew limit on the estimate."
+  utl::info FLW 981 "After slew sizing round $round: [eco_slew_count] pins over the slew limit on the estimate."
 }
-if {$slew_cluster_size > 0 && [sta::max_slew_violation_count] > 0} {
+if {$slew_cluster_size > 0 && [eco_slew_count] > 0} {
   eco_slew_clusters $slew_cluster_size $slew_cluster_cell
-  utl::info FLW 1029 "After slew clusters round $round: [sta::max_slew_violation_count] pins over the slew limit on the estimate."
+  utl::info FLW 1029 "After slew clusters round $round: [eco_slew_count] pins over the slew limit on the estimate."
 }
-if {$slew_buffer_length > 0 && [sta::max_slew_violation_count] > 0} {
+if {$slew_buffer_length > 0 && [eco_slew_count] > 0} {
   eco_slew_buffering $slew_buffer_length
-  utl::info FLW 1017 "After slew buffering round $round: [sta::max_slew_violation_count] pins over the slew limit on the estimate."
+  utl::info FLW 1017 "After slew buffering round $round: [eco_slew_count] pins over the slew limit on the estimate."
 }
 # FLOW_ECO_HOLD_PORT_NETS = hold keeps the nets on the block's ports out of
 # the hold repair. The repair tries moves on a net and undoes those that do

@@ -58,8 +58,11 @@ export FLOW_ECO_HOLD_PORT_NETS = hold
 
 # The shift mode's hold check on the resets joins the func constraints for
 # the hold repair (route 13: rst_n into the synchronizer -5.1 ps at SS in
-# shift mode; flow/rbu_top/eco_modes.tcl)
-export FLOW_ECO_HOLD_MODES = $(BLOCK_DIR)/eco_modes.tcl
+# shift mode; flow/rbu_top/eco_modes.tcl). The inputs' setup is repaired
+# from the flat reference, 24.5 ps after the top's own on route 15's
+# final database (flow/rbu_top/eco_flat.tcl)
+export FLOW_ECO_HOLD_MODES = $(BLOCK_DIR)/eco_modes.tcl $(BLOCK_DIR)/eco_flat.tcl
+export FLOW_ECO_FLAT_INPUT_OFFSET = 25
 
 # Clock gates whose port registers sit more than 30 ps after the port
 # registers' mean arrival on this repair's timing are driven flat
@@ -69,6 +72,14 @@ export FLOW_ECO_HOLD_MODES = $(BLOCK_DIR)/eco_modes.tcl
 # the flat gate's net is timed on a stale estimate until the next round's
 # extraction.
 export FLOW_ECO_CLOCK_WINDOW = 30
+
+# The gates of any register later than 545 ps on this repair's timing are
+# driven flat as well. The flat skew runs from the slices' earliest sink,
+# an SRAM of slice 4 at 458.2 ps on route 15, to the top's latest
+# register, so the bar is 558.2 ps. Route 15 read 559.4 ps at
+# u_fetch/column_desc[1781] below clone 171, which the repair had timed at
+# 554.3 ps before its own changes loaded the leaf net above that gate.
+export FLOW_ECO_CLOCK_LATEST = 545
 
 # A flat gate drives at most 18 registers; one with more is split by place
 # over copies of itself. Route 14's ICGx8DC on 35 registers (clone 396)
@@ -100,3 +111,10 @@ export FLOW_ECO_SLEW_BUFFER_LENGTH = 60
 # The slew steps work 20 ps inside the library's limit, as the
 # threshold-voltage pass does (flow/lib/eco.tcl)
 export FLOW_ECO_SLEW_MARGIN = 20
+
+# The slices' inputs, limited to 100 ps in the slices' views, are taken 10
+# ps inside it. Route 15 put u_slice_7/desc_data[173] at 100.1 ps at SS
+# behind 72 um of M3, and on its swap stage 22 slice inputs lay over 90 ps.
+# The 2,000 worst slacks of the slew report reach past that margin.
+export FLOW_ECO_SLEW_PIN_MARGIN = 10
+export FLOW_ECO_SLEW_PIN_COUNT = 2000
