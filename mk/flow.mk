@@ -95,7 +95,7 @@ $(call flow_stamps,$(1))/route.sum: $(call flow_stamps,$(1))/cts.sum FORCE
 	$$(call flow_sum,route,$$< flow/$(1)/route.mk flow/lib/supplies.tcl flow/lib/setup_only.tcl $$(wildcard flow/$(1)/*_route.tcl))
 
 $(call flow_stamps,$(1))/eco.sum: $(call flow_stamps,$(1))/route.sum FORCE
-	$$(call flow_sum,eco,$$< flow/lib/eco.tcl flow/lib/eco_apply.tcl flow/lib/eco_hold.tcl flow/lib/eco_clock.tcl flow/lib/extract.tcl $$(wildcard flow/$(1)/eco.mk flow/$(1)/eco_*.tcl))
+	$$(call flow_sum,eco,$$< flow/lib/eco.tcl flow/lib/eco_apply.tcl flow/lib/eco_hold.tcl flow/lib/eco_clock.tcl flow/lib/eco_route.tcl flow/lib/eco_reroute.tcl flow/lib/extract.tcl $$(wildcard flow/$(1)/eco.mk flow/$(1)/eco_*.tcl))
 
 $(call flow_stamps,$(1))/final.sum: $(call flow_stamps,$(1))/eco.sum FORCE
 	$$(call flow_sum,final,$$< $$(wildcard flow/$(1)/final.tcl) $$(FLOW_FINAL_INPUTS_$(1)))
@@ -125,12 +125,16 @@ $(call flow_results,$(1))/5_3_fillcell.odb: $(call flow_results,$(1))/5_1_grt.od
 	$$(call flow_orfs,$(1)) do-5_2_route do-5_3_fillcell
 
 # The routed database after the threshold-voltage swap (flow/lib/eco.tcl)
-# and the hold buffers (flow/lib/eco_hold.tcl, in up to two rounds)
+# and the hold buffers (flow/lib/eco_hold.tcl, in up to two rounds), each
+# round followed by the route of every net where the round asked for it
+# (flow/lib/eco_reroute.tcl)
 $(call flow_results,$(1))/5_route.odb: $(call flow_stamps,$(1))/eco.sum $(call flow_results,$(1))/5_3_fillcell.odb
 	$$(call flow_run,$(1),flow/lib/eco.tcl,5_3_fillcell)
 	$$(call flow_run,$(1),flow/lib/eco_apply.tcl,5_3_fillcell)
 	$$(call flow_run,$(1),flow/lib/eco_hold.tcl,5_4_eco_swap)
+	$$(call flow_run,$(1),flow/lib/eco_reroute.tcl,5_4_eco_swap)
 	$$(call flow_run,$(1),flow/lib/eco_hold.tcl,5_route) FLOW_ECO_HOLD_ROUND=2
+	$$(call flow_run,$(1),flow/lib/eco_reroute.tcl,5_route)
 	$$(call flow_orfs,$(1)) do-5_route.sdc
 
 $(call flow_results,$(1))/6_final.odb: $(call flow_stamps,$(1))/final.sum $(call flow_results,$(1))/5_route.odb

@@ -11,6 +11,7 @@ source $::env(SCRIPTS_DIR)/load.tcl
 source $::env(SCRIPTS_DIR)/read_liberty.tcl
 source $::env(PROJECT)/flow/lib/extract.tcl
 source $::env(PROJECT)/flow/lib/eco_clock.tcl
+source $::env(PROJECT)/flow/lib/eco_route.tcl
 
 # Rounds
 # A route of every net moves the wires that the repair timed: the release
@@ -25,6 +26,7 @@ if {$round > $rounds} {
   utl::info FLW 972 "Hold ECO round $round not asked for: 5_route.odb unchanged."
   exit
 }
+file delete -force [eco_reroute_request]
 if {$round == 1} {
   read_db $::env(RESULTS_DIR)/5_4_eco_swap.odb
   set spef $::env(RESULTS_DIR)/5_eco.spef
@@ -631,23 +633,6 @@ proc eco_restore_rules {} {
   }
 }
 
-# Every signal and clock net loses its wire, to be routed from its guide
-# as in the route stage
-proc eco_destroy_all_wires {} {
-  set count 0
-  foreach net [[ord::get_db_block] getNets] {
-    if {[$net getSigType] in {POWER GROUND}} {
-      continue
-    }
-    set wire [$net getWire]
-    if {$wire ne "NULL"} {
-      odb::dbWire_destroy $wire
-      incr count
-    }
-  }
-  return $count
-}
-
 # FLOW_ECO_HOLD_REROUTE: "nets" routes only the nets whose pins changed;
 # "all" routes every net again from its guide. On the top the route of the
 # changed nets stopped on a pin without an access point (DRT-1231) on a
@@ -669,22 +654,19 @@ if {$reroute eq "all"} {
 
 # Detailed route, with the route stage's settings
 source_step_tcl PRE DETAIL_ROUTE
-set arguments {}
-append_env_var arguments dbProcessNode -db_process_node 1
-append_env_var arguments OR_SEED -or_seed 1
-append_env_var arguments OR_K -or_k 1
-append_env_var arguments VIA_IN_PIN_MIN_LAYER -via_in_pin_bottom_layer 1
-append_env_var arguments VIA_IN_PIN_MAX_LAYER -via_in_pin_top_layer 1
-append_env_var arguments DISABLE_VIA_GEN -disable_via_gen 0
-append_env_var arguments REPAIR_PDN_VIA_LAYER -repair_pdn_vias 1
-append_env_var arguments DETAILED_ROUTE_END_ITERATION -droute_end_iter 1
-lappend arguments -output_drc $::env(REPORTS_DIR)/5_eco_hold_drc.rpt -verbose 1
+set arguments [eco_route_arguments 5_eco_hold_drc.rpt]
 
 # On a routed block the router can stop on a pin that it finds no access
 # point for (DRT-1231). FLOW_ECO_HOLD_FALLBACK says what a route of the
 # changed nets then does: "all" routes every net from its guide, with the
 # non-default rules back on; "keep" abandons a second or later round and
 # leaves the database of the round before it, which is already written.
+# The route of every net runs in a session of its own
+# (flow/lib/eco_reroute.tcl): this round writes its database with the
+# rules back on and leaves a request for it. In route 16's second round
+# the same route, run in this session after the route of the changed
+# nets, ended with exactly that route's 1,218 violations, where route
+# 14's, run in a session of its own, had ended with none.
 # In routes 10 and 11 the second round's route of every net moved the wires
 # that its repair had timed and did not converge (record rbu_top_route_11).
 set fallback [expr {[info exists ::env(FLOW_ECO_HOLD_FALLBACK)] ? $::env(FLOW_ECO_HOLD_FALLBACK) : "all"}]
@@ -712,6 +694,13 @@ proc eco_access_net {pin} {
     }
   }
   utl::error FLW 995 "No access point at $pin: the pin is not in the database."
+}
+
+proc eco_request_reroute {reason} {
+  global reroute
+  set reroute later
+  eco_restore_rules
+  utl::warn FLW 965 "$reason: every net is to be routed again in a session of its own (flow/lib/eco_reroute.tcl)."
 }
 
 proc eco_detailed_route {arguments} {
@@ -742,49 +731,30 @@ proc eco_detailed_route {arguments} {
     utl::warn FLW 991 "No access point at $pin: hold ECO round $round abandoned, the database of round [expr {$round - 1}] stands."
     exit
   }
-  set reroute all
-  eco_restore_rules
-  utl::warn FLW 965 "No access point at $pin: every net is routed again ([eco_destroy_all_wires] wires removed)."
-  detailed_route {*}$arguments
+  eco_request_reroute "No access point at $pin"
 }
 eco_detailed_route $arguments
 
 # Antennas of the rerouted nets
 set rounds 0
-while {[check_antennas] > 0 && $rounds < 5} {
+while {$reroute ne "later" && [check_antennas] > 0 && $rounds < 5} {
   repair_antennas
   eco_detailed_route $arguments
   incr rounds
 }
-proc eco_route_violations {} {
-  set channel [open $::env(REPORTS_DIR)/5_eco_hold_drc.rpt]
-  set violations [regexp -all {violation type} [read $channel]]
-  close $channel
-  return $violations
-}
-
 # A route of the changed nets that ends with violations takes the same
 # fallback. In route 14's second round the route after a DRT-1231 retry
 # stayed at 324 violations (191 shorts) for its last passes, and the
 # round wrote that database; the first round's route of every net had
 # ended with none.
 if {$reroute eq "nets"} {
-  set violations [eco_route_violations]
+  set violations [eco_report_violations 5_eco_hold_drc.rpt]
   if {$violations > 0} {
     if {$fallback eq "keep" && $round > 1} {
       utl::warn FLW 1018 "Hold ECO round $round: the route of the changed nets left $violations violations; the round is abandoned and the database of round [expr {$round - 1}] stands."
       exit
     }
-    set reroute all
-    eco_restore_rules
-    utl::warn FLW 1019 "Hold ECO round $round: the route of the changed nets left $violations violations; every net is routed again ([eco_destroy_all_wires] wires removed)."
-    detailed_route {*}$arguments
-    set rounds 0
-    while {[check_antennas] > 0 && $rounds < 5} {
-      repair_antennas
-      detailed_route {*}$arguments
-      incr rounds
-    }
+    eco_request_reroute "Hold ECO round $round: the route of the changed nets left $violations violations"
   }
 }
 # The rules taken off for the route of the changed nets go back on: the
@@ -792,12 +762,14 @@ if {$reroute eq "nets"} {
 # nine trunk and port nets kept its rule
 eco_restore_rules
 source_step_tcl POST DETAIL_ROUTE
-set violations [eco_route_violations]
-if {$violations > 0} {
-  utl::warn FLW 966 "Hold ECO route left $violations violations (5_eco_hold_drc.rpt)."
-}
-if {![design_is_routed]} {
-  utl::error FLW 964 "Hold ECO left unrouted nets."
+if {$reroute ne "later"} {
+  set violations [eco_report_violations 5_eco_hold_drc.rpt]
+  if {$violations > 0} {
+    utl::warn FLW 966 "Hold ECO route left $violations violations (5_eco_hold_drc.rpt)."
+  }
+  if {![design_is_routed]} {
+    utl::error FLW 964 "Hold ECO left unrouted nets."
+  }
 }
 
 # Fill and supplies
@@ -805,6 +777,13 @@ filler_placement $::env(FILL_CELLS)
 check_placement
 global_connect
 write_db $::env(RESULTS_DIR)/5_route.odb
+if {$reroute eq "later"} {
+  set channel [open [eco_reroute_request] w]
+  puts $channel "round $round"
+  close $channel
+  utl::info FLW 1047 "Hold ECO round $round: database written for the route of every net."
+  exit
+}
 
 # Figures on the new wires. The database is written before extraction.
 eco_extract $::env(RESULTS_DIR)/5_eco_hold.spef
