@@ -125,7 +125,7 @@ $(call flow_results,$(1))/5_3_fillcell.odb: $(call flow_results,$(1))/5_1_grt.od
 	$$(call flow_orfs,$(1)) do-5_2_route do-5_3_fillcell
 
 # The routed database after the threshold-voltage swap (flow/lib/eco.tcl)
-# and the hold buffers (flow/lib/eco_hold.tcl, in up to two rounds), each
+# and the hold buffers (flow/lib/eco_hold.tcl, in up to three rounds), each
 # round followed by the route of every net where the round asked for it
 # (flow/lib/eco_reroute.tcl)
 $(call flow_results,$(1))/5_route.odb: $(call flow_stamps,$(1))/eco.sum $(call flow_results,$(1))/5_3_fillcell.odb
@@ -135,6 +135,8 @@ $(call flow_results,$(1))/5_route.odb: $(call flow_stamps,$(1))/eco.sum $(call f
 	$$(call flow_run,$(1),flow/lib/eco_reroute.tcl,5_4_eco_swap)
 	$$(call flow_run,$(1),flow/lib/eco_hold.tcl,5_route) FLOW_ECO_HOLD_ROUND=2
 	$$(call flow_run,$(1),flow/lib/eco_reroute.tcl,5_route)
+	$$(call flow_run,$(1),flow/lib/eco_hold.tcl,5_route_3) FLOW_ECO_HOLD_ROUND=3
+	$$(call flow_run,$(1),flow/lib/eco_reroute.tcl,5_route_3)
 	$$(call flow_orfs,$(1)) do-5_route.sdc
 
 $(call flow_results,$(1))/6_final.odb: $(call flow_stamps,$(1))/final.sum $(call flow_results,$(1))/5_route.odb

@@ -14,8 +14,12 @@ export FLOW_ECO_HOLD_REROUTE = all
 export FLOW_ECO_REPAIR_DESIGN = 0
 
 # A second round repairs on the first round's extraction and routes only
-# the nets it changes
-export FLOW_ECO_HOLD_ROUNDS = 2
+# the nets it changes. A third does the same on the second's: in route 16
+# the second round's route of the changed nets failed, the route of every
+# net that followed moved the wires that the round had timed, and
+# place30561/A read 322.4 ps of slew at SS against 320 ps, on a net of
+# 193 um for 90 um between its pins (record rbu_top_route_16)
+export FLOW_ECO_HOLD_ROUNDS = 3
 
 # Where that route stops on a pin without an access point (DRT-1231) or
 # ends with violations, every net is routed again from its guide. In
