@@ -45,6 +45,7 @@ Record                 Level  Stage reached       Cells   WNS (ps)  TNS (ps)  Ho
 ``rbu_top_route_13``   top    ECO, GDS, signoff   53,177  +4.8      0         passes     11        1    8,514
 ``rbu_top_route_14``   top    ECO, GDS, signoff   53,294  +3.7      0         passes     11        0    8,519
 ``rbu_top_route_15``   top    ECO, GDS, signoff   53,395  +6.0      0         passes     11        0    8,529
+``rbu_top_route_16``   top    ECO, GDS, signoff   53,380  +9.2      0         passes     11        0    8,528
 =====================  =====  ==================  ======  ========  ========  =========  ========  ===  ==========
 
 Area is standard-cell area without the SRAMs or slices. Overflow is the
@@ -111,7 +112,13 @@ that it drives flat split at 18 registers on ICGx5, and nets over the
 slew limit split by place behind buffers. Its DRC column is the second
 round's route of the changed nets. Port skew and clock pin slew pass in
 its signoff run, and one slice input stays 0.1 ps over its slew limit
-(record ``rbu_top_route_15``).
+(record ``rbu_top_route_15``). Top route 16 is route 13's placement,
+tree, route and swap stage with the hold ECO of commits 0ca1d79 to
+c6e2ccd: slice inputs repaired 10 ps inside their limit, the gates of
+registers later than 545 ps driven flat, the inputs' setup repaired from
+the flat reference, the route of every net in a session of its own, and
+a third round. Its DRC column is the third round's route of the changed
+nets (record ``rbu_top_route_16``).
 
 2 Other records
 ===============

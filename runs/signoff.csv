@@ -175,16 +175,16 @@ rbu_top,bench_workload_rays_in_per_cycle,1.827
 rbu_top,bench_workload_sram_enable_fraction,0.434
 rbu_top,bench_workload_sram_enable_fraction_max,0.47
 rbu_top,bench_workload_start_ns,1508.4
-rbu_top,cell_area_um2,8528.61
+rbu_top,cell_area_um2,8527.51
 rbu_top,core_area_um2,154542
 rbu_top,die_area_um2,158168
 rbu_top,excepted_endpoints,1084
 rbu_top,exceptions,14
-rbu_top,hold_slack_ns,0.002078
+rbu_top,hold_slack_ns,0.002075
 rbu_top,max_delays_ns,0.88888
 rbu_top,period_ns,0.88888
-rbu_top,power_mw,153.244
-rbu_top,setup_slack_ns,0.00596
+rbu_top,power_mw,153.247
+rbu_top,setup_slack_ns,0.009182
 rbu_top,synth_cells,33642
-rbu_top,timed_endpoints,55184
-rbu_top,wire_length_um,1.47709e+06
+rbu_top,timed_endpoints,55186
+rbu_top,wire_length_um,1.47722e+06

@@ -217,7 +217,31 @@ gives the release run's figures.
   timed from the flat mean arrival, and skew by 1.1 ps (101.1 ps).
   `make targets`: every target passes but the clock target (the same
   skew) and power (idle 15.3%, quarter rate 61.5%).
-- The top is still not signed off.
+- **Flow changes after route 15** (record `rbu_top_route_16`). The hold
+  ECO takes the slices' inputs 10 ps inside their 100 ps slew limit, drives
+  flat the gates of any register later than 545 ps, and repairs the
+  inputs' setup from the flat reference, 25 ps after the top's own
+  (commit 0ca1d79). A round whose route of the changed nets fails now
+  leaves the route of every net to `flow/lib/eco_reroute.tcl`, in a
+  session of its own: in the round's own session that route ended with
+  exactly the failed route's 1,218 violations (commit 03aa21d). The top
+  runs a third round (commit c6e2ccd).
+- Top route 16 (record `rbu_top_route_16`) is route 13's placement,
+  tree, route and swap stage with that hold ECO. Its signoff run
+  (`--record`) ends with SIGNOFF OPEN, 27 checks passed: every check
+  passes, and the only open item is the throughput goal, which stays open
+  with its derivation. Setup +9.2 ps, hold +2.1 ps, port skew 37.3 ps,
+  clock pin slew 50.1 ps at TT, no pin over a slew limit (worst slice
+  input 94.5 ps), IR 1.13% VDD and 1.16% VSS, and the DRC deck, LVS and
+  routing pass.
+  Flat, hold in both modes, insertion (556.5 ps) and skew (98.2 ps) pass;
+  setup misses by 5.0 ps on 8 paths from the crossbar into slice 3's ray
+  inputs, which the top alone passes on the slice's view by 15.3 ps.
+  `make targets`: every target passes but power (idle 15.4%, quarter
+  rate 61.5%); the clock target passes again.
+- The top is not signed off: signoff leaves only the throughput goal
+  open, but `make flat-sta` misses setup by 5.0 ps and the power targets
+  are missed. Power needs RTL changes and a new layout of both levels.
 
 ## Targets
 
