@@ -26,6 +26,7 @@ define views_check
 	done; \
 	test $$missing -eq 0
 	$(call views_run,$(1),scripts/check_views.tcl,check) VIEWS_CORNERS='$(VIEWS_CORNERS)' VIEWS_MODES='$(VIEWS_MODES)'
+	$(foreach corner,slow fast,$(call views_run,$(1),scripts/check_view_timing.tcl,check_timing_$(corner)) CORNERS=$(corner) &&) true
 	klayout -zz -r scripts/check_gds.py -rd gds=$(VIEWS_OUT)/$(1)/$(1).gds \
 	  -rd lef=$(VIEWS_OUT)/$(1)/$(1).lef -rd top=$(1)
 endef

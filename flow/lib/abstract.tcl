@@ -33,7 +33,183 @@ if {[info exists ::env(VIEWS_DIR)]} {
 }
 set corner $::env(CORNERS)
 set view $out/$::env(DESIGN_NAME)_$corner.lib
+
+# ----------------------------------------------------------------------------
+# On-chip variation
+# ----------------------------------------------------------------------------
+# write_timing_model leaves out set_timing_derate, in delays and in check
+# values alike. Each port is therefore timed with the SDC's derates and
+# without them, and the model written without them is moved by the
+# difference: a check by the change in its port's worst slack, a clock to
+# output delay by the ratio of its output's arrivals, and the clock tree
+# paths by the ratio of the register clock arrivals. Delays take the late
+# derate at every corner, so the level above derates them early by
+# early/late (0.95/1.05) and late by 1.
+proc port_timing {} {
+  set timing {}
+  foreach port [all_inputs -no_clocks] {
+    foreach key {max_rise max_fall min_rise min_fall} {
+      dict set timing [get_full_name $port] $key [get_property $port slack_$key]
+    }
+  }
+  foreach port [all_outputs] {
+    foreach key {max_rise max_fall min_rise min_fall} {
+      lassign [split $key _] min_max edge
+      set ends [find_timing_paths -${edge}_to $port -path_delay $min_max]
+      if {[llength $ends] == 0} {
+        continue
+      }
+      dict set timing [get_full_name $port] $key \
+        [sta::time_sta_ui [[lindex $ends 0] data_arrival_time]]
+    }
+  }
+  set clock_pins [all_registers -clock_pins]
+  foreach key {max_rise min_rise} {
+    set sum 0.0
+    foreach pin $clock_pins {
+      set sum [expr {$sum + [get_property $pin arrival_$key]}]
+    }
+    dict set timing clock_tree $key $sum
+  }
+  return $timing
+}
+# Mean register arrival below the clock pin, for the top's tree
+set channel [open $out/$::env(DESIGN_NAME)_$corner.latency w]
+puts $channel [format "%.2f" [mean_clock_arrival clk]]
+close $channel
+
 write_timing_model -library_name $::env(DESIGN_NAME)_$corner $view
+
+# Inputs timed from their clock alone, since the SDC's reference pins
+# would bring their own derated latency into the difference
+set channel [open $view]
+set lines [split [read $channel] "\n"]
+close $channel
+set clock_of {}
+foreach clock [all_clocks] {
+  foreach source [get_property $clock sources] {
+    dict set clock_of [get_full_name $source] $clock
+  }
+}
+set pin ""
+foreach line $lines {
+  if {[regexp {^\s*pin\("?([^")]+)"?\)} $line -> pin]} {
+  } elseif {[regexp {related_pin : "([^"]+)";} $line -> related]
+            && [get_ports -quiet $pin] ne "" && [get_property [get_ports $pin] direction] eq "input"} {
+    if {![dict exists $clock_of $related]} {
+      utl::error FLW 1065 "$pin in $view is related to $related, which carries no clock."
+    }
+    set_input_delay 0 -clock [dict get $clock_of $related] [get_ports $pin]
+  }
+}
+
+set derated [port_timing]
+unset_timing_derate
+set plain [port_timing]
+
+# A slack past 1 us is a port without a constrained path at this corner
+proc timing_value {timing name key} {
+  if {![dict exists $timing $name $key]} {
+    return ""
+  }
+  set value [dict get $timing $name $key]
+  if {abs($value) > 1e6} {
+    return ""
+  }
+  return $value
+}
+
+if {![regexp {time_unit\s*:\s*"1ps"} [join [lrange $lines 0 40] "\n"]]} {
+  utl::error FLW 1060 "$view is not in ps."
+}
+set pin ""
+set type ""
+set table ""
+set moved 0
+set continued 0
+set text {}
+foreach line $lines {
+  if {[regexp {^\s*pin\("?([^")]+)"?\)} $line -> pin]} {
+    set type ""
+  } elseif {[regexp {timing_type : (\w+);} $line -> type]} {
+    set table ""
+  } elseif {[regexp {^\s*(rise_constraint|fall_constraint|cell_rise|cell_fall|rise_transition|fall_transition)\s*\(} $line -> table]} {
+  } elseif {[regexp {values\(} $line] || $continued} {
+    set continued [expr {![regexp {\)} $line]}]
+    if {$table in {rise_transition fall_transition}} {
+      lappend text $line
+      continue
+    }
+    set edge [expr {[string match rise* $table] || $table eq "cell_rise" ? "rise" : "fall"}]
+    set offset 0.0
+    set scale 1.0
+    switch -glob -- $type {
+      setup_* - recovery_* - hold_* - removal_* {
+        set min_max [expr {[string match setup_* $type] || [string match recovery_* $type] ? "max" : "min"}]
+        set before [timing_value $plain $pin ${min_max}_$edge]
+        set after [timing_value $derated $pin ${min_max}_$edge]
+        if {$before eq "" || $after eq ""} {
+          utl::error FLW 1061 "$type arc of $pin in $view has no constrained path for its derate."
+        }
+        set offset [expr {$before - $after}]
+      }
+      rising_edge - falling_edge {
+        set before [timing_value $plain $pin max_$edge]
+        set after [timing_value $derated $pin max_$edge]
+        if {$before eq "" || $after eq "" || $before <= 0} {
+          utl::error FLW 1062 "$type arc of $pin in $view has no constrained path for its derate."
+        }
+        set scale [expr {$after / $before}]
+      }
+      min_clock_tree_path - max_clock_tree_path {
+        set key [expr {$type eq "max_clock_tree_path" ? "max_rise" : "min_rise"}]
+        if {[dict get $plain clock_tree $key] > 0} {
+          set scale [expr {[dict get $derated clock_tree $key] / [dict get $plain clock_tree $key]}]
+        }
+      }
+      default {
+        utl::error FLW 1063 "No derate rule for the $type arc of $pin in $view."
+      }
+    }
+    set start 0
+    while {[regexp -start $start -indices {(-?[0-9]+\.?[0-9]*(?:[eE][-+]?[0-9]+)?)} $line range]} {
+      lassign $range first last
+      set value [string range $line $first $last]
+      set value [format "%.5f" [expr {$value * $scale + $offset}]]
+      set line [string replace $line $first $last $value]
+      set start [expr {$first + [string length $value]}]
+    }
+    incr moved
+  }
+  lappend text $line
+}
+set channel [open $view w]
+puts -nonewline $channel [join $text "\n"]
+close $channel
+
+# Early against late on the outputs, which the level above takes as 0.95/1.05
+set lowest 1.0
+set highest 0.0
+set outputs {}
+foreach port [all_outputs] {
+  lappend outputs [get_full_name $port]
+}
+dict for {name keys} $plain {
+  foreach edge {rise fall} {
+    set late_before [timing_value $plain $name max_$edge]
+    set late_after [timing_value $derated $name max_$edge]
+    set early_before [timing_value $plain $name min_$edge]
+    set early_after [timing_value $derated $name min_$edge]
+    if {$name in $outputs && $late_before ne "" && $early_before ne ""
+        && $late_before > 0 && $early_before > 0} {
+      set ratio [expr {($early_after / $early_before) / ($late_after / $late_before)}]
+      set lowest [expr {min($lowest, $ratio)}]
+      set highest [expr {max($highest, $ratio)}]
+    }
+  }
+}
+utl::info FLW 1064 [format "Derated $moved tables of %s; outputs' early to late ratio %.4f to %.4f." \
+  $view $lowest $highest]
 
 # Before the clock tree each clock gate drives hundreds of flops, and the
 # model's max_clock_tree_path comes to about 1 ns. The top, with ideal
@@ -103,10 +279,6 @@ puts -nonewline $channel [join $text "\n"]
 close $channel
 utl::info FLW 993 "Slew limit of 100 ps on $limited input pins of $view."
 
-# Mean register arrival below the clock pin, for the top's tree
-set channel [open $out/$::env(DESIGN_NAME)_$corner.latency w]
-puts $channel [format "%.2f" [mean_clock_arrival clk]]
-close $channel
 
 if {$corner eq "slow"} {
   write_abstract_lef -bloat_occupied_layers $out/$::env(DESIGN_NAME).lef
