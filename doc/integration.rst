@@ -220,7 +220,11 @@ Reset           Minimum length
 ==============  ======================
 
 The ``rst_n`` minimum covers four ``clk_reg`` cycles, so the ``clk_reg``
-clock must run during a core reset. The L1 and the traversal units on the
+clock must run during a core reset. Either clock may stop while its reset
+is not asserted, and a transfer between the clocks then completes once it
+runs again. Either clock may run slower than rated. ``rst_n`` is then held
+for the longer of 32 ``clk`` cycles and three ``clk`` cycles plus four
+``clk_reg`` cycles. The L1 and the traversal units on the
 output ports must be reset with ``rst_n``, so that no response or packet
 crosses a core reset. In mode ``shift``, ``test_mode`` bypasses both reset
 synchronizers.

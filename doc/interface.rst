@@ -90,9 +90,9 @@ a slice as the exclusive OR of its eight 3-bit groups::
 
 A slice takes at most one ray per cycle. When both ports hold a ray for the
 same slice, the two are served in round-robin order, so the order between
-the ports is free. Rays of one instance that enter on one port leave in the
-order in which they entered. The ray record is carried unchanged and is
-never interpreted.
+the ports is free. Rays of one instance that enter on one port and leave on
+one output port leave in the order in which they entered. The ray record is
+carried unchanged and is never interpreted.
 
 3.3 Output ports and packets
 ----------------------------
@@ -158,10 +158,10 @@ of the request that it answers.
 A header beat 0 reaches its output port within 9 cycles of the response's
 transfer: ``ray_outN_valid`` is high with header beat 0 by the ninth rising
 edge after the transfer, provided that an output port is free and its
-``ray_outN_ready`` has been high. A port is free when it has no packet in
-progress at the transfer and carries no other packet's beat until the
-header. The limit does not apply while the slice's previous packet is held
-by a port whose ready is low. Rays follow the header back to back while
+``ray_outN_ready`` is high from the transfer until the header. A port is
+free when it has no packet in progress at the transfer and carries no other
+packet's beat until the header. The limit does not apply when the slice's
+previous packet is held after the transfer by a port whose ready is low. Rays follow the header back to back while
 ``ray_outN_ready`` stays high.
 
 3.5 Register port
@@ -174,9 +174,8 @@ stable. The unit raises ``reg_ack`` once the access is done, with
 drops ``reg_req``, the unit drops ``reg_ack``, and the host may start the
 next access once ``reg_ack`` is low. ``reg_ack`` and ``reg_rdata`` come from
 flip-flops. The unit samples ``reg_req`` and the fields into flip-flops
-first, so ``reg_ack`` rises no earlier than the second rising edge of
-``clk_reg`` after ``reg_req`` and falls no earlier than the second after
-``reg_req`` falls. Byte address bits 1:0 are ignored.
+first. ``reg_ack`` rises at the second rising edge of ``clk_reg`` after
+``reg_req`` rises and falls at the second after ``reg_req`` falls. Byte address bits 1:0 are ignored.
 
 3.6 Test ports
 --------------
@@ -196,7 +195,8 @@ are stitched after placement, and the RTL ties ``scan_out`` low.
 
 The registers are 32 bits wide. An address that the table does not name
 reads as zero and ignores writes, and so does a write to a read-only
-register.
+register. Bits that the table does not name read as zero and ignore
+writes.
 
 =======  ================  ====  ===========  ====================================
 Offset   Name              Type  Reset        Function
@@ -224,9 +224,9 @@ registers into the committed set and sets ``COMMITTED`` (bit 0 when read).
 While ``COMMITTED`` is set, the register block sends the committed set to the
 core again each time the previous transfer of the set has completed, and
 ``DELIVERED`` (bit 1 when read) is set once a transfer of the latest
-committed set has completed. A commit clears ``DELIVERED``. Because only a
-committed set is sent, a ``DESC_BASE`` written in two halves never reaches
-the core half written.
+committed set has completed. A commit clears ``DELIVERED``. A write with
+bit 0 clear has no effect. Because only a committed set is sent, a
+``DESC_BASE`` written in two halves never reaches the core half written.
 
 The core holds the last set that it received. A new set takes effect in the
 core between two cycles. A fetch that was requested earlier keeps its
@@ -237,11 +237,19 @@ then on. After its own reset the core holds ``ray_inN_ready`` and
 4.3 Status snapshot
 -------------------
 
-The counters of 4.1 count in the core, are 32 bits wide and wrap. Writing
+The counters of 4.1 count in the core, are 32 bits wide and wrap. A
+counter counts an event at its port transfer (``PACKETS`` at a packet's last
+beat) or, for the close counters, when the L1 unit takes the close. Writing
 ``SNAPSHOT`` with bit 0 set copies all six counters at one ``clk`` edge into
 the registers at 0x20 to 0x34, and ``BUSY`` (bit 0 when read) is set until
 the copy has arrived. Until then the registers keep the previous snapshot.
-A write to ``SNAPSHOT`` while ``BUSY`` is set is ignored.
+A write to ``SNAPSHOT`` while ``BUSY`` is set is ignored, and so is a write
+with bit 0 clear. A snapshot that a core reset cuts copies the counters
+from before the reset or from after it.
+
+At the rated clocks, with the core out of reset, ``DELIVERED`` is set
+within 20 ``clk_reg`` cycles of the acknowledge of the ``COMMIT`` write, and
+``BUSY`` clears within 12 of that of the ``SNAPSHOT`` write.
 
 5 Bins and closes
 =================
@@ -256,6 +264,13 @@ next cycle. A bin closes for one of three causes:
 - eviction: a ray of a new instance found no free bin, and the oldest open
   bin was closed to make room.
 
+A slice compares only its oldest open bin with the limit, so bins close by
+age one at a time. The oldest bin closes by age at most two cycles after
+more than ``AGE_LIMIT`` cycles have passed since it opened, or four cycles
+after the bin before it closed if that is later. A full close in the same
+cycle delays an age close by one cycle. A new limit applies to age closes
+from the second cycle after it takes effect in the core.
+
 A ray that finds no free bin evicts the oldest open bin, at most one bin per
 waiting ray, and waits until a bin is free. While it waits the slice takes no
 ray, and an input port whose next ray goes to that slice waits too. A bin is
@@ -269,8 +284,11 @@ cycle in which the bin's first ray entered the slice's tag stage, and a bin
 closes by age no earlier than ``AGE_LIMIT`` cycles after its first ray was
 taken at an input port.
 
-Closed bins of one slice are fetched and sent in the order in which they
-closed. Packets of one instance therefore leave in close order.
+Closed bins of one slice are fetched in close order, and each output port
+carries a slice's packets in close order. Between the two output ports the
+order is free, so while one port is held a later packet can leave on the
+other. Every arbiter is round robin, so while both output ports are ready
+and the L1 answers, no ray, response or packet waits without bound.
 
 6 Resets
 ========
@@ -286,6 +304,8 @@ and keeps the register values. From the fifth rising edge of ``clk`` after
 ``ray_inN_ready`` and ``l1_rsp_ready`` are low, and ``l1_req_valid`` and
 ``ray_outN_valid`` are low. After ``rst_n`` rises the register block resends
 the committed set, if there is one, and the core then takes rays again.
+After ``rst_n`` rises with a set committed, the core takes rays within 8
+``clk_reg`` cycles.
 
 6.2 Register reset
 ------------------
@@ -293,9 +313,12 @@ the committed set, if there is one, and the core then takes rays again.
 ``rst_reg_n`` resets the register block. It is synchronized to ``clk_reg``.
 A register reset alone returns every register to its reset value and clears
 ``COMMITTED``, so the register block stops sending. The core keeps the last
-set that it received and carries on with its traffic. ``reg_ack`` is low
-while the register block is in reset, and a request made during the reset is
-answered after it.
+set that it received and carries on with its traffic. From the fourth
+rising edge of ``clk_reg`` after ``rst_reg_n`` falls, ``reg_ack`` is low,
+every register reads its reset value and no set is sent. A request made
+during the reset is answered after it. An access in progress when
+``rst_reg_n`` falls is either done before the reset acts or answered after
+it, as a request made during the reset.
 
 6.3 Minimum lengths
 -------------------
@@ -312,7 +335,11 @@ Reset           Minimum                 Set by
 
 Note that the ``rst_n`` minimum covers four ``clk_reg`` cycles, so that a
 handshake between the clocks that the reset cuts short has ended on the
-register side before the core can start another.
+register side before the core can start another. Either clock may stop
+while its reset is not asserted, and a transfer between the clocks then
+completes once it runs again. Either clock may run slower than rated.
+``rst_n`` is then held for the longer of 32 ``clk`` cycles and three
+``clk`` cycles plus four ``clk_reg`` cycles.
 
 7 Slice ports
 =============

@@ -240,8 +240,8 @@ from opposite ends, pick among the slices whose registered ``pkt_valid`` is
 high and that hold no grant. When both pick the same slice, as they do when
 only one packet is ready, the packet goes to lane 0, unless lane 1 is idle
 and lane 0 is not, in which case it goes to lane 1. This keeps a lone
-packet from waiting behind a stalled port while the other port is free,
-which would miss the header limit of section 2.7. A grant to a lane with no
+packet from waiting behind another packet at a held port while the other
+lane is idle, which would miss the header limit of section 2.7. A grant to a lane with no
 packet and an empty slot sends the packet's first ``out_credit`` in the
 same cycle, which makes up for the cycle of the registered ``pkt_valid``.
 A granted packet receives one ``out_credit`` for each of its
@@ -647,7 +647,7 @@ instances an eviction is rare.
 -----------------
 
 The unit handles back-pressure at each interface as given below. None of
-these cases drops or reorders a ray.
+these cases drops a ray.
 
 .. list-table::
    :header-rows: 1
@@ -657,9 +657,12 @@ these cases drops or reorders a ray.
      - Effect
    * - ``ray_outN_ready`` low
      - The port FIFO fills and the lane arbiter stops the ``out_credit``
-       pulses of that lane. The packet keeps its lane, and the other lane
-       runs on. A lone packet that becomes ready meanwhile goes to the
-       other lane if that lane is idle (section 2.6).
+       pulses of that lane. The packet keeps its lane. The other lane runs
+       on until a response for a slice whose packet waits for the held port
+       heads the L1 stream (section 2.5). From then both ports, and then
+       the inputs, wait until ready rises. The lane choice does not see
+       ready, so with both lanes idle a lone packet goes to lane 0 even
+       while port 0 is held.
    * - slice output held
      - The drain buffer fills and the SRAM port serves writes. The slice
        drops ``desc_ready``, and the L1 response stream waits.
