@@ -42,9 +42,10 @@ LEF                    ``LEVEL.lef``               ``write_abstract_lef`` in the
                                                    slow Liberty session              pins, the ``VDD`` and ``VSS`` pins and an
                                                                                      obstruction over every layer used.
 Liberty                ``LEVEL_slow.lib``,         ``write_timing_model``, one       the kit's SS, TT and FF cell models, the
-                       ``LEVEL_typical.lib``,      session a corner with only        one extraction corner, mode ``func``, and
-                       ``LEVEL_fast.lib``          that corner's libraries           at the top the slice's own Liberty views.
-                                                                                     SRAM arcs use the typical-only model.
+                       ``LEVEL_typical.lib``,      session a corner with only        one extraction corner, mode ``func``, the
+                       ``LEVEL_fast.lib``          that corner's libraries, then     SDC's derates, and at the top the slice's
+                                                   moved by the SDC's derates        own Liberty views. SRAM arcs use the
+                                                                                     typical-only model.
 mean arrival           ``LEVEL_CORNER.latency``    ``mean_clock_arrival clk`` in     the same session as the Liberty view
                                                    each Liberty session
 netlist                ``LEVEL.v``                 ``write_verilog`` without taps,   the database alone
@@ -68,7 +69,19 @@ leaves the clock ports without a driving cell, because the timing model
 would otherwise count that cell into every arc. In the top's slow view
 this moves the ``clk`` arcs by up to 34.5 ps and the ``clk_reg`` arcs by
 up to 31.9 ps (record ``views_1``). The timing model lists ``VDD`` and
-``VSS`` as plain inputs without arcs. The kit models the SRAM macro at one
+``VSS`` as plain inputs without arcs.
+
+``write_timing_model`` leaves the SDC's derates out of every arc, so each
+view is moved by them in the session that writes it. A setup or hold value
+moves by the change that the derates make in its port's worst slack, with
+the input timed from its clock alone. A clock-to-output table is scaled by
+the ratio of its output's late arrivals, and the clock tree paths by that
+of the register clock arrivals. The checks therefore carry the 5%
+variation in full. The delays carry the late derate at every corner, so a
+level that instantiates the block must derate its cells early by 0.95/1.05
+(0.9048) and late by 1, as the top's SDC does for the slices. The flow
+reports the early to late ratio of every output's arrivals in the session
+(FLW-1064); on the slice it is 0.9048 throughout. The kit models the SRAM macro at one
 typical corner only (0.7 V, 25 C), with a 10% derate in the slice's
 constraints, so every arc that passes through an SRAM is an estimate.
 
@@ -85,8 +98,8 @@ timing it is read with each slice's SPEF under the slice's instance path
 ----------
 
 ``make views`` fails when a view is missing or empty, or when one of the
-checks below fails. ``scripts/check_views.tcl`` and ``scripts/check_gds.py``
-run on every call.
+checks below fails. ``scripts/check_views.tcl``, ``scripts/check_gds.py``
+and ``scripts/check_view_timing.tcl`` run on every call.
 
 - The netlist links on the kit's slow cells and the macros' views that the
   level's flow read.
@@ -99,9 +112,15 @@ run on every call.
 - The netlist with supplies has ``VDD`` and ``VSS`` ports and more cells
   than the plain netlist.
 - The GDS has the block as its top cell, with the LEF's outline.
+- Every setup and hold value of the slow and fast Liberty views agrees
+  within 2 ps with the same check timed at its port in the level's derated
+  session (``scripts/check_view_timing.tcl``).
 
 The checks were seen to fail on a missing database, an emptied Liberty
-view and a Liberty view with one pin removed (record ``views_1``).
+view and a Liberty view with one pin removed (record ``views_1``). The
+timing check failed on all 3,008 setup and hold values of a slow slice view
+written without the derates, on the slice's clock tree stage (worst
+33.3 ps on ``rst_n``).
 
 1.3 Sizes and clock figures
 ---------------------------
