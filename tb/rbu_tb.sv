@@ -18,6 +18,15 @@ module rbu_tb;
   // Rays in a slice's input queue
   localparam int SLICE_QUEUE = 8;
 
+  // Full load: warm-up, window and balance. The first live instances start
+  // together and retire in waves about 2,600 cycles apart, which move the
+  // rate until about 16,000 rays have entered. After that, over 40 seeds, a
+  // window of 40,000 cycles gives a rate with a standard deviation of 0.9%
+  // and holds the rays in the unit to within 1.1% of the rays sent.
+  localparam int  FULL_WARM_RAYS    = 16000;
+  localparam int  FULL_WINDOW       = 40000;
+  localparam real FULL_BALANCE      = 0.02;
+
   // Quarter run: its window, and how far its rate may stray from a quarter
   // of the full-load rate, as a share of that quarter
   localparam int  QUARTER_WINDOW    = 8000;
@@ -1087,9 +1096,10 @@ module rbu_tb;
   endtask
 
   // Live instances at a rate in rays a cycle, where 2.0 offers a ray on
-  // both ports in every cycle. The window opens once 2,000 rays have
+  // both ports in every cycle. The window opens once warm_rays rays have
   // entered, and the unit then drains with a short age limit.
-  task automatic sustain(string name, int live, real rate, logic [ADDR_W-1:0] base, int window = 2000);
+  task automatic sustain(string name, int live, real rate, logic [ADDR_W-1:0] base,
+                         int warm_rays = 2000, int window = 2000);
     int     waited;
     longint taken_before;
     longint closes_before[3];
@@ -1105,12 +1115,12 @@ module rbu_tb;
 
     taken_before = driver[0].taken + driver[1].taken;
     waited = 0;
-    while (driver[0].taken + driver[1].taken - taken_before < 2000 && waited < 20000) begin
+    while (driver[0].taken + driver[1].taken - taken_before < warm_rays && waited < 20000) begin
       step();
       waited++;
     end
     if (waited >= 20000)
-      fail($sformatf("%s: 2,000 rays not taken after %0d cycles", name, waited));
+      fail($sformatf("%s: %0d rays not taken after %0d cycles", name, warm_rays, waited));
     open_window(window);
     step(window);
     window_on = 0;
@@ -1127,13 +1137,24 @@ module rbu_tb;
     $display("FIGURE %s_close_evict %0d", name, sb.close_evict - closes_before[2]);
   endtask
 
-  task automatic run_sustained(string name, int live);
+  // A full-load window that still fills or drains the unit is not yet steady
+  function automatic void balance_check(string name);
+    longint change;
+    change = window_rays_in - lane_rays;
+    $display("FIGURE %s_held_change %0d", name, change);
+    if (lane_rays == 0 || real'(change) > FULL_BALANCE * real'(lane_rays) ||
+        real'(change) < -FULL_BALANCE * real'(lane_rays))
+      fail($sformatf("%s: the unit holds %0d more rays at the window's end than at its start, not within %0.0f%% of the %0d sent",
+                     name, change, 100.0 * FULL_BALANCE, lane_rays));
+  endfunction
+
+  task automatic run_sustained(string name, int live, int warm_rays, int window);
     logic [ADDR_W-1:0] base;
     power_up(40, 10);
     reset_values_check();
     base = random_base();
     configure(1024, base, name);
-    sustain(name, live, 2.0, base);
+    sustain(name, live, 2.0, base, warm_rays, window);
   endtask
 
   // Full load first, then a quarter of the rate that it reached
@@ -1145,11 +1166,12 @@ module rbu_tb;
     reset_values_check();
     base = random_base();
     configure(1024, base, "full");
-    sustain("full", BINS / 2, 2.0, base);
+    sustain("full", BINS / 2, 2.0, base, FULL_WARM_RAYS, FULL_WINDOW);
+    balance_check("full");
     full = window_rate;
 
     configure(1024, base, "quarter");
-    sustain("quarter", BINS / 2, full / 4.0, base, QUARTER_WINDOW);
+    sustain("quarter", BINS / 2, full / 4.0, base, 2000, QUARTER_WINDOW);
     share = window_rate / full;
     $display("FIGURE quarter_share_of_full %0.3f", share);
     if (share < 0.25 * (1.0 - QUARTER_TOLERANCE) || share > 0.25 * (1.0 + QUARTER_TOLERANCE))
@@ -2043,8 +2065,8 @@ module rbu_tb;
     l1.reset();
 
     case (test_name)
-      "workload": watchdog_cycles = 12000;
-      "quarter":  watchdog_cycles = 30000;
+      "workload": watchdog_cycles = 70000;
+      "quarter":  watchdog_cycles = 90000;
       "crowded":  watchdog_cycles = 16000;
       "idle":     watchdog_cycles = 5000;
       "directed": watchdog_cycles = 30000;
@@ -2060,9 +2082,12 @@ module rbu_tb;
     bench_ready = 1;
 
     case (test_name)
-      "workload": run_sustained("workload", BINS / 2);
+      "workload": begin
+        run_sustained("workload", BINS / 2, FULL_WARM_RAYS, FULL_WINDOW);
+        balance_check("workload");
+      end
       "quarter":  run_quarter();
-      "crowded":  run_sustained("crowded", BINS + BINS / 2);
+      "crowded":  run_sustained("crowded", BINS + BINS / 2, 2000, 2000);
       "idle":     run_idle();
       "directed": run_directed();
       "resets":   run_resets();
