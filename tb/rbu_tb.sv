@@ -20,9 +20,9 @@ module rbu_tb;
 
   // Full load: warm-up, window and balance. The first live instances start
   // together and retire in waves about 2,600 cycles apart, which move the
-  // rate until about 16,000 rays have entered. After that, over 40 seeds, a
-  // window of 40,000 cycles gives a rate with a standard deviation of 0.9%
-  // and holds the rays in the unit to within 1.1% of the rays sent.
+  // rate until about 16,000 rays have entered. After that, over seeds 1 to
+  // 100, a window of 40,000 cycles gives a rate with a standard deviation of
+  // 1.0% and holds the rays in the unit to within 0.95% of the rays sent.
   localparam int  FULL_WARM_RAYS    = 16000;
   localparam int  FULL_WINDOW       = 40000;
   localparam real FULL_BALANCE      = 0.02;
