@@ -448,6 +448,10 @@ which is the condition under which the unit is rated.
 
 ``rays_per_cycle`` is the number of ray beats (not header beats) sent on both
 output ports, divided by the cycles of the measurement window. The window
-starts once 2,000 rays have entered and ends 2,000 cycles later. With two
+opens once 16,000 rays have entered and lasts 40,000 cycles. The first live
+instances start together and retire in waves, which move the rate until
+about 16,000 rays have entered. Over the window the rays taken at the inputs
+must equal the ray beats sent to within 2% of the ray beats, or the unit is
+still filling or draining and the figure is not valid. With two
 256-bit ports and two header beats for each bin of ``DEPTH`` rays, the figure
 is bounded by 2 x ``DEPTH`` / (``DEPTH`` + 2), which is 1.78 at 16 bins.

@@ -351,9 +351,10 @@ descriptor in flight              a lane waits while the next packet's
 The expected figure comes from the reference model, recorded in Reference
 Model Run: Queue Depths, Throughput (``make model``, seed 1). The measured
 figure comes from the bench's ``test=workload`` run at seed 1 (``make
-bench``, signoff run of ``signoff/rbu_top.toml``, commit 4d43e13), and its
+bench``, signoff run of ``signoff/rbu_top.toml``, commit a8835d6), and its
 spread from a build of the same bench with the same Verilator options run
-at seeds 1 to 100 (``+test=workload +seed=N``). The table gives both at
+at seeds 1 to 100 (``+test=workload +seed=N``), which also printed the ray
+beats of every 1,000 cycles of the window. The table gives both at
 ``BINS`` = 16. The RTL has the shared input queue and lanes of equal
 latency, which the model's shared-queue runs follow.
 
@@ -363,53 +364,55 @@ Figure                                             Rays/cycle
 bound, 2 x 16 / 18                                 1.778
 model, steady mean, separate queues                1.629
 model, steady mean, shared queue and equal lanes   1.648
-model, bench window, separate queues, mean         1.653
-model, bench window, separate queues, lowest       1.583
-model, bench window, shared queue, lowest          1.584
-RTL bench, ``test=workload`` seed 1                1.641
-RTL bench, ``test=workload`` seeds 1 to 12, range  1.535 to 1.663
-RTL bench, ``test=workload`` seeds 1 to 12, mean   1.627
-RTL bench, ``test=workload`` seeds 1 to 100, mean  1.601
+model, start-up window, separate queues, mean      1.653
+model, start-up window, separate queues, lowest    1.583
+model, start-up window, shared queue, lowest       1.584
+RTL bench, ``test=workload`` seed 1                1.540
+RTL bench, seeds 1 to 100, range                   1.495 to 1.591
+RTL bench, seeds 1 to 100, mean                    1.551
 =================================================  ==============
 
-The model's steady means come from 4 runs of 50,000 cycles, and its bench
-window figures from 20 seeds of the contract's window (record sections 4.1
-and 6). The RTL's figure is below the model's. Its mean over 100 seeds is
-0.047 below the model's steady mean for the same arrangement, and 2 of its
-first 12 seeds fall below the model's lowest window figure of 1.584. The
-cause is not yet found. The window of one seed is short for this spread.
-Over seeds 1 to 100 the standard deviation is 0.047, the standard error of
-the mean 0.005 and the lowest seed 1.442. The target of 2.0 stays open in
-the limits with the derivation above.
+The model's steady means come from 4 runs of 50,000 cycles, and its
+start-up window figures from 20 seeds of 2,000 cycles opened after 2,000
+rays (record sections 4.1 and 6), which lie in the start-up transient. The
+RTL's figure is below the model's. Its mean over 100 seeds is 0.097 below
+the model's steady mean for the same arrangement, and the cause is not yet
+found. Over seeds 1 to 100 the standard deviation is 0.016 (1.0%) and the
+standard error of the mean 0.002, and seed 1 lies 0.7% below the mean of
+the other 99 seeds. The two 20,000-cycle halves of one window differ with a
+standard deviation of 2.0% (seed 1: 1.515 and 1.564), so one seed's figure
+is steady to about 1% only over the whole window. The rays held in the unit
+changed over the window by at most 0.95% of the rays sent, against the 2%
+that the bench allows. The target of 2.0 stays open in the limits with the
+derivation above.
 
 The bench splits the output lane cycles of its window, and the model splits
 those of its steady runs, as given below per cycle. Each sum is 2.0 less
 ``rays_per_cycle``. The bench counts a lane cycle without a beat as waiting
 when at least one closed bin's packet has not started. The RTL column is
-the seed 1 run of ``make bench-store`` at commit 684b908, whose figures
-equal those of the goal's run. The model's split is for separate queues and
+the goal's run at seed 1. The model's split is for separate queues and
 unequal lanes, the only arrangement whose losses it records (record section
 4.2). The figures are rounded, so a column may not add up exactly.
 
 ============================================  =============  ===========
 Lane cycles without a ray, per cycle          RTL, seed 1    model
 ============================================  =============  ===========
-header beats                                  0.205          0.215
+header beats                                  0.207          0.215
 lane handover                                                0.026
 L1 held for a busy slice                                     0.097
 descriptor in flight                                         0.033
-waiting for a closed bin's packet             0.153
+waiting for a closed bin's packet             0.254
 no closed bin                                 0.000          0.000
 port not ready                                0.000
-sum                                           0.359          0.372
+sum                                           0.460          0.372
 ============================================  =============  ===========
 
 The header beats cost the two about the same. At seed 1 the RTL loses
-0.153 lane cycles per cycle while a closed bin waits for its packet to
+0.254 lane cycles per cycle while a closed bin waits for its packet to
 start, which the bench does not split further, against 0.156 for the
-model's three causes together. On the input side the model loses 0.113
-cycles per cycle to both heads wanting one slice and 0.253 to rays waiting
-for a free bin. Neither reaches the output, because the lanes limit the
+model's three causes together. That loss accounts for the RTL's gap to
+the model. On the input side the model loses 0.113 cycles per cycle to both
+heads wanting one slice and 0.253 to rays waiting for a free bin. Neither reaches the output, because the lanes limit the
 unit. The model also finds that a tracker of 8 entries interleaves the
 slices better in the L1 order and raises its figure to 1.716 at 16 bins
 (record section 3.3), while the tracker depth of 32 is fixed by Erica-RBU
@@ -429,8 +432,8 @@ Run                                          Single port  Ideal store  Gain
 ===========================================  ===========  ===========  ======
 model, steady mean, RTL arrangement          1.664        1.659        -0.005
 model, bench window, RTL arrangement, mean   1.647        1.677        +0.031
-RTL bench, ``test=workload`` seed 1          1.624        1.560        -0.064
-RTL bench, ``test=workload`` seeds 1 to 200  1.604        1.599        -0.004
+RTL bench, start-up window, seed 1           1.624        1.560        -0.064
+RTL bench, start-up window, seeds 1 to 200   1.604        1.599        -0.004
 ===========================================  ===========  ===========  ======
 
 A drain read takes the port ahead of a queued write, so a read never waits
@@ -440,8 +443,9 @@ and reads in every ray beat. The waiting ray keeps its input-queue credit,
 which costs 0.052 input cycles per cycle. The lanes limit the unit, so the
 ideal store loses about as many input cycles waiting for a free bin. The
 standard error of the gain is 0.003 in the model's steady runs and 0.005
-over the bench's 200 seeds. The model's window gain of 0.031 belongs to the
-start-up transient. With the window opened after 6,000 rays the gain is
+over the bench's 200 seeds. The bench rows come from the 2,000-cycle window
+opened after 2,000 rays, which ``make bench-store`` ran at that commit. The
+model's window gain of 0.031 belongs to the start-up transient. With the window opened after 6,000 rays the gain is
 -0.046, and after 12,000 or 24,000 rays it is within its standard error of
 0.008.
 
@@ -1074,10 +1078,11 @@ static IR drop per rail at 1.25 x full load   3%
 
 The sustained workload reaches only ``rays_per_cycle``, not two rays a
 cycle, so the drop at its own power is scaled by 1.25 x 2.0 /
-``rays_per_cycle``. At the bench's 1.641 (``test=workload`` at seed 1,
-commit 4d43e13) the factor is 1.523, so the drop at the workload's power
-must stay within 3% / 1.523 = 1.97%. The drops of the two levels add, and
-the budget is shared out as given below, by the measured drop of the slice.
+``rays_per_cycle``. At the bench's 1.540 (``test=workload`` at seed 1,
+``make bench`` at commit a8835d6) the factor is 1.623, so the drop at the
+workload's power must stay within 3% / 1.623 = 1.85%. The drops of the two
+levels add, and the budget is shared out as given below, by the measured
+drop of the slice.
 
 =============  ======================
 Level          Drop at workload power
@@ -1087,7 +1092,8 @@ Level          Drop at workload power
 sum            1.9%
 =============  ======================
 
-The shares hold the limit down to 1.58 rays a cycle. The project's IR
+The shares hold the limit down to 1.58 rays a cycle. The bench's figure is
+below that, so the summed drop at the exact factor decides. The project's IR
 script (``scripts/targets/ir_drop.py``, ``make targets-ir``) reads each
 level's drop per rail from its sign-off report and ``rays_per_cycle`` from
 the top's, reports the summed drop at the exact factor and fails above 3%.
@@ -1097,7 +1103,7 @@ Each SRAM is taken at 4 mW times the fraction of cycles in which the bench
 enables it. The four macros of a slice are enabled together, in every
 cycle with a read or a write. The bench derives that fraction from the rays
 written and read in its window, because every ray is written once and read
-once. In ``test=workload`` at seed 1 it is 0.385 over all slices and 0.405
+once. In ``test=workload`` at seed 1 it is 0.385 over all slices and 0.389
 for the busiest slice, against 0.408 in the model's steady runs at
 ``BINS`` = 16 (record section 5). A macro of the busiest slice then draws
 about 1.6 mW at the sustained workload and 2 mW at two rays a cycle. The
@@ -1127,10 +1133,9 @@ idle           ``idle``      none, for a window of 2,000 cycles
 =============  ============  ====================================================
 
 The ``test=quarter`` run uses the seed of ``test=workload``, so its first
-part repeats that run and measures the same ``rays_per_cycle`` (1.641 at
-seed 1 on the RTL of commit 4d43e13). After a drain it offers a quarter of
-that figure (0.410 rays a cycle, 0.406 out, a share of 0.247 in Top Route
-Run 6's signoff run), evenly spaced and split between the two ports, to
+part repeats that run and measures the same ``rays_per_cycle`` (1.540 at
+seed 1, ``make bench`` at commit a8835d6). After a drain it offers a
+quarter of that figure, evenly spaced and split between the two ports, to
 the same 8 live instances per slice with ``AGE_LIMIT`` at 1024. Its window opens once
 2,000 rays have entered and lasts 8,000 cycles. At this rate nearly every
 bin closes by age with about 7 rays, and the rays leave in packets, so a
@@ -1140,8 +1145,8 @@ out of 8,000 cycles 0.98 to 1.01 times. The run prints
 ``quarter_offered_per_cycle``, ``quarter_rays_per_cycle`` (ray beats out
 per cycle, as ``rays_per_cycle``) and ``quarter_share_of_full``, and it
 fails unless the rate out is within 3% of a quarter of the full-load
-figure. At seed 1 the run offers 0.410 and sends 0.406 rays a cycle, a
-share of 0.247, with an SRAM enable fraction of 0.102.
+figure. At seed 1 the run offers 0.385 and sends 0.383 rays a cycle, a
+share of 0.249, with an SRAM enable fraction of 0.096.
 
 6.2 Measured power
 ------------------
@@ -1157,6 +1162,10 @@ register's power that its clock pin draws. A slice's figures are those of
 times. SRAM power is 4 mW per macro times the bench's enable fraction
 (0.420 at full load, 0.101 at a quarter of the rate). The SRAM is modelled
 at the typical corner only, so the SRAM and total figures are estimates.
+These runs took full load from the 2,000-cycle window opened after 2,000
+rays, and the quarter rate as a quarter of that window's figure. The
+bench's window past the start-up (Erica-RBU Ports, Registers and Timing,
+section 8) has not yet run on a routed netlist.
 
 =====  ===================  =====  =======  =======
 Level  Power (mW)           Idle   Quarter  Full
@@ -1300,15 +1309,17 @@ gives the runs, each with its seed, and their figures from ``make bench``
 at commit 4d43e13 (the signoff runs of both levels, stages design and
 bench, where the slice is tested where it stands in the top). Every run
 ended in BENCH PASS, and the cases are those that the run reported seen.
-At commit ced69c6 every run prints the same lines.
+At commit ced69c6 every run prints the same lines. The rows of
+``test=workload`` and ``test=quarter`` are from ``make bench`` at commit
+a8835d6, whose other runs print the same lines as at commit 6d00f52.
 
 ==========================  =================================  ===========================
 Run                         Content                            Figures
 ==========================  =================================  ===========================
-``test=workload`` seed 1    sustained workload                 ``rays_per_cycle`` 1.641,
-                                                               SRAM enable 0.434
-``test=quarter`` seed 1     full load, then a quarter of the   0.410 rays a cycle offered,
-                            ray rate that it reached           0.406 out (share 0.247)
+``test=workload`` seed 1    sustained workload                 ``rays_per_cycle`` 1.540,
+                                                               SRAM enable 0.385
+``test=quarter`` seed 1     full load, then a quarter of the   0.385 rays a cycle offered,
+                            ray rate that it reached           0.383 out (share 0.249)
 ``test=idle`` seed 3        no traffic                         no ray out
 ``test=crowded`` seed 4     24 live instances per slice        0.389 rays a cycle out
 ``test=directed`` seed 5    directed cases of the design       17 cases
