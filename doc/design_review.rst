@@ -521,14 +521,14 @@ assertion is named as it stands in the RTL.
 Three rows leave a limit in place. The throughput target of two rays a
 cycle cannot be met through two 256-bit output ports with two header beats
 for each bin of at most 16 rays (2 x 16 / 18 = 1.78), so it stays at 2.0 in
-the limits and stays open with that derivation. The RTL gives 1.641 in
-``test=workload`` at seed 1 and 1.601 as the mean of seeds 1 to 100,
-below the model's 1.648, and the cause is not yet found. The loss with
-more live instances than bins (row 8) is a property of the close rules and
-is reported, not removed. ``test=crowded`` averages 0.404 rays a cycle over
-seeds 1 to 150 at commit 4d43e13. The IR shares of row 9 hold only down to
-1.6 rays a cycle, so at the RTL's figure the summed drop at the exact
-factor decides.
+the limits and stays open with that derivation. The RTL gives 1.540 in
+``test=workload`` at seed 1 and 1.551 as the mean of seeds 1 to 100
+(``make bench`` at commit a8835d6), below the model's 1.648, and the cause
+is not yet found. The loss with more live instances than bins (row 8) is a
+property of the close rules and is reported, not removed.
+``test=crowded`` averages 0.404 rays a cycle over seeds 1 to 150 at commit
+4d43e13. The IR shares of row 9 hold only down to 1.6 rays a cycle, so at
+the RTL's figure the summed drop at the exact factor decides.
 
 Row 20 moves ``ray_outN_ready`` off the port FIFO head's clock gate. Its
 setup at SS is judged by the next routed top, which has not yet been

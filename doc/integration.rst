@@ -382,6 +382,6 @@ where a better model exists.
   testbench's enable fraction
 
 The throughput is measured on the RTL. The testbench's sustained workload
-gives ``rays_per_cycle`` = 1.641 (``test=workload`` at seed 1, ``make
-bench`` at commit 4d43e13), below the target of 2.0, which stays open
+gives ``rays_per_cycle`` = 1.540 (``test=workload`` at seed 1, ``make
+bench`` at commit a8835d6), below the target of 2.0, which stays open
 (Erica-RBU Specification, section 2.9).

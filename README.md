@@ -239,6 +239,14 @@ gives the release run's figures.
   inputs, which the top alone passes on the slice's view by 15.3 ps.
   `make targets`: every target passes but power (idle 15.4%, quarter
   rate 61.5%); the clock target passes again.
+- **Throughput window (testbench, commit a8835d6).** The bench measures
+  `rays_per_cycle` over 40,000 cycles once 16,000 rays have entered, past
+  the start-up, and fails when the rays held in the unit change over the
+  window by more than 2% of the rays sent. Seed 1 gives 1.540 and seeds 1
+  to 100 a mean of 1.551 with a standard deviation of 1.0% (Erica-RBU
+  Specification, section 2.9). The IR factor at this rate is 1.623, and the power
+  ratios of the routed runs above, taken in the start-up window, have not
+  been measured in this window.
 - The top is not signed off: signoff leaves only the throughput goal
   open, but `make flat-sta` misses setup by 5.0 ps and the power targets
   are missed. Power needs RTL changes and a new layout of both levels.
@@ -266,9 +274,9 @@ they are estimates.
 | Flops behind clock gates | at least 92% | 99.2% flat; alone, not judged: top 95.6%, slice 91.1% | `make targets` (gating) | fbd2ac2 |
 | SRAM enabled only with an access | none | held by the RTL assertion in every bench run | signoff bench | fbd2ac2 |
 | Header latency | 9 cycles | 7 cycles | signoff bench, `make targets` (bench) | fbd2ac2 |
-| Throughput `rays_per_cycle` | 2.0 | 1.641, bounded by 1.78 (open); mean of seeds 1 to 100: 1.601 (`make bench` at 4d43e13) | bench `test=workload +seed=1` in both levels' signoff runs | fbd2ac2 |
-| Idle and quarter-rate power | 15% and 40% of full load | both levels' standard cells, flat: idle 15.4% (13.93 of 90.45 mW), quarter rate 61.6% (55.75 mW at 0.406 rays a cycle), both open; the top draws 13.24 mW of the idle figure (route 5: idle 9.6%, quarter 50.8%) | `make targets` (power), `runs/power_breakdown_1.rst` | fbd2ac2 |
-| Static IR drop | 3% per rail (0.4% slice, 1.5% top) | slice 0.25% VDD, 0.24% VSS; top 1.22% VDD, 1.35% VSS, on one checkerboard bump array; summed and scaled by 1.523: 2.24% VDD, 2.42% VSS (pass) | signoff `ir`, `make targets` (ir), `runs/rbu_top_grid_1.rst` | fbd2ac2 |
+| Throughput `rays_per_cycle` | 2.0 | 1.540 over 40,000 cycles after the first 16,000 rays, bounded by 1.78 (open); mean of seeds 1 to 100: 1.551 | `make bench`: bench `test=workload +seed=1` in both levels' signoff runs | a8835d6 |
+| Idle and quarter-rate power | 15% and 40% of full load | both levels' standard cells, flat: idle 15.4% (13.93 of 90.45 mW), quarter rate 61.6% (55.75 mW at 0.406 rays a cycle), both open; the top draws 13.24 mW of the idle figure (route 5: idle 9.6%, quarter 50.8%); full load from the 2,000-cycle window after 2,000 rays, the quarter rate a quarter of its figure | `make targets` (power), `runs/power_breakdown_1.rst` | fbd2ac2 |
+| Static IR drop | 3% per rail (0.4% slice, 1.5% top) | slice 0.25% VDD, 0.24% VSS; top 1.22% VDD, 1.35% VSS, on one checkerboard bump array; summed and scaled by 1.25 x 2.0 / 1.540 = 1.623 (rate of commit a8835d6): 2.39% VDD, 2.58% VSS (pass) | signoff `ir`, `make targets` (ir), `runs/rbu_top_grid_1.rst` | fbd2ac2 |
 | Mutants | 26 of 30, 14 of 20 | top 26 and 19, slice 27 and 19 | signoff mutants | fbd2ac2 |
 | Coverage | 90% lines and branches | top 99.8% and 99.6%, slice 99.6% and 99.6% | signoff coverage, in CI | fbd2ac2 |
 
