@@ -140,6 +140,7 @@ Record                 Content
 ``rbu_top_clock_5``    clock tree nets on M4 to M7 and their wire model, balance to the slices' window
 ``rbu_top_clock_6``    the trunk's extracted wire in the balance, and the long-net repair's buffers
 ``views_1``            the first hand-off views of both levels, and their checks
+``views_2``            on-chip variation in the Liberty views, and the check against the derated session
 ``rbu_top_grid_1``     checkerboard bump array and the top's upper grid, IR per rail
 ``power_breakdown_1``  power by unit and class at idle, a quarter of the rate and full load
 ``power_breakdown_2``  the release run's power by unit and class, and what does not follow the ray rate
