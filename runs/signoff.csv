@@ -15,24 +15,25 @@ rbu_slice,bench_crowded_rays_per_cycle,0.389
 rbu_slice,bench_crowded_sram_enable_fraction,0.096
 rbu_slice,bench_crowded_sram_enable_fraction_max,0.115
 rbu_slice,bench_crowded_start_ns,4404.4
-rbu_slice,bench_cycles,4701
-rbu_slice,bench_full_close_age,59
-rbu_slice,bench_full_close_evict,0
-rbu_slice,bench_full_close_full,326
-rbu_slice,bench_full_end_ns,3286.2
-rbu_slice,bench_full_input_stall_cycles,343
-rbu_slice,bench_full_lane_header_cycles,410
+rbu_slice,bench_cycles,51394
+rbu_slice,bench_full_close_age,378
+rbu_slice,bench_full_close_evict,326
+rbu_slice,bench_full_close_full,4516
+rbu_slice,bench_full_end_ns,44844
+rbu_slice,bench_full_held_change,167
+rbu_slice,bench_full_input_stall_cycles,18250
+rbu_slice,bench_full_lane_header_cycles,8265
 rbu_slice,bench_full_lane_idle_empty_cycles,0
-rbu_slice,bench_full_lane_idle_waiting_cycles,306
-rbu_slice,bench_full_lane_ray_cycles,3282
+rbu_slice,bench_full_lane_idle_waiting_cycles,10152
+rbu_slice,bench_full_lane_ray_cycles,61581
 rbu_slice,bench_full_lane_stalled_cycles,0
-rbu_slice,bench_full_offered_per_cycle,1.828
-rbu_slice,bench_full_rays_in_per_cycle,1.827
-rbu_slice,bench_full_rays_per_cycle,1.641
-rbu_slice,bench_full_sram_enable_fraction,0.434
-rbu_slice,bench_full_sram_enable_fraction_max,0.47
-rbu_slice,bench_full_start_ns,1508.4
-rbu_slice,bench_header_deadlines,21
+rbu_slice,bench_full_offered_per_cycle,1.544
+rbu_slice,bench_full_rays_in_per_cycle,1.544
+rbu_slice,bench_full_rays_per_cycle,1.54
+rbu_slice,bench_full_sram_enable_fraction,0.385
+rbu_slice,bench_full_sram_enable_fraction_max,0.389
+rbu_slice,bench_full_start_ns,9288.8
+rbu_slice,bench_header_deadlines,551
 rbu_slice,bench_header_latency_max,7
 rbu_slice,bench_idle_end_ns,2070.2
 rbu_slice,bench_idle_input_stall_cycles,0
@@ -47,40 +48,41 @@ rbu_slice,bench_idle_rays_per_cycle,0
 rbu_slice,bench_idle_sram_enable_fraction,0
 rbu_slice,bench_idle_sram_enable_fraction_max,0
 rbu_slice,bench_idle_start_ns,292.4
-rbu_slice,bench_quarter_close_age,756
+rbu_slice,bench_quarter_close_age,769
 rbu_slice,bench_quarter_close_evict,0
 rbu_slice,bench_quarter_close_full,2
-rbu_slice,bench_quarter_end_ns,15773.2
+rbu_slice,bench_quarter_end_ns,57563
 rbu_slice,bench_quarter_input_stall_cycles,0
-rbu_slice,bench_quarter_lane_header_cycles,938
-rbu_slice,bench_quarter_lane_idle_empty_cycles,2163
-rbu_slice,bench_quarter_lane_idle_waiting_cycles,9651
-rbu_slice,bench_quarter_lane_ray_cycles,3246
+rbu_slice,bench_quarter_lane_header_cycles,910
+rbu_slice,bench_quarter_lane_idle_empty_cycles,1889
+rbu_slice,bench_quarter_lane_idle_waiting_cycles,10137
+rbu_slice,bench_quarter_lane_ray_cycles,3062
 rbu_slice,bench_quarter_lane_stalled_cycles,0
-rbu_slice,bench_quarter_offered_per_cycle,0.41
-rbu_slice,bench_quarter_rays_in_per_cycle,0.41
-rbu_slice,bench_quarter_rays_per_cycle,0.406
-rbu_slice,bench_quarter_share_of_full,0.247
-rbu_slice,bench_quarter_sram_enable_fraction,0.102
-rbu_slice,bench_quarter_sram_enable_fraction_max,0.115
-rbu_slice,bench_quarter_start_ns,8662.1
-rbu_slice,bench_rays_per_cycle,1.641
+rbu_slice,bench_quarter_offered_per_cycle,0.385
+rbu_slice,bench_quarter_rays_in_per_cycle,0.385
+rbu_slice,bench_quarter_rays_per_cycle,0.383
+rbu_slice,bench_quarter_share_of_full,0.249
+rbu_slice,bench_quarter_sram_enable_fraction,0.096
+rbu_slice,bench_quarter_sram_enable_fraction_max,0.105
+rbu_slice,bench_quarter_start_ns,50451.9
+rbu_slice,bench_rays_per_cycle,1.54
 rbu_slice,bench_tracker_most_outstanding,32
-rbu_slice,bench_workload_close_age,59
-rbu_slice,bench_workload_close_evict,0
-rbu_slice,bench_workload_close_full,326
-rbu_slice,bench_workload_end_ns,3286.2
-rbu_slice,bench_workload_input_stall_cycles,343
-rbu_slice,bench_workload_lane_header_cycles,410
+rbu_slice,bench_workload_close_age,378
+rbu_slice,bench_workload_close_evict,326
+rbu_slice,bench_workload_close_full,4516
+rbu_slice,bench_workload_end_ns,44844
+rbu_slice,bench_workload_held_change,167
+rbu_slice,bench_workload_input_stall_cycles,18250
+rbu_slice,bench_workload_lane_header_cycles,8265
 rbu_slice,bench_workload_lane_idle_empty_cycles,0
-rbu_slice,bench_workload_lane_idle_waiting_cycles,306
-rbu_slice,bench_workload_lane_ray_cycles,3282
+rbu_slice,bench_workload_lane_idle_waiting_cycles,10152
+rbu_slice,bench_workload_lane_ray_cycles,61581
 rbu_slice,bench_workload_lane_stalled_cycles,0
-rbu_slice,bench_workload_offered_per_cycle,1.828
-rbu_slice,bench_workload_rays_in_per_cycle,1.827
-rbu_slice,bench_workload_sram_enable_fraction,0.434
-rbu_slice,bench_workload_sram_enable_fraction_max,0.47
-rbu_slice,bench_workload_start_ns,1508.4
+rbu_slice,bench_workload_offered_per_cycle,1.544
+rbu_slice,bench_workload_rays_in_per_cycle,1.544
+rbu_slice,bench_workload_sram_enable_fraction,0.385
+rbu_slice,bench_workload_sram_enable_fraction_max,0.389
+rbu_slice,bench_workload_start_ns,9288.8
 rbu_slice,cell_area_um2,3936.19
 rbu_slice,core_area_um2,12855.6
 rbu_slice,die_area_um2,13103.8
@@ -109,24 +111,25 @@ rbu_top,bench_crowded_rays_per_cycle,0.389
 rbu_top,bench_crowded_sram_enable_fraction,0.096
 rbu_top,bench_crowded_sram_enable_fraction_max,0.115
 rbu_top,bench_crowded_start_ns,4404.4
-rbu_top,bench_cycles,4701
-rbu_top,bench_full_close_age,59
-rbu_top,bench_full_close_evict,0
-rbu_top,bench_full_close_full,326
-rbu_top,bench_full_end_ns,3286.2
-rbu_top,bench_full_input_stall_cycles,343
-rbu_top,bench_full_lane_header_cycles,410
+rbu_top,bench_cycles,51394
+rbu_top,bench_full_close_age,378
+rbu_top,bench_full_close_evict,326
+rbu_top,bench_full_close_full,4516
+rbu_top,bench_full_end_ns,44844
+rbu_top,bench_full_held_change,167
+rbu_top,bench_full_input_stall_cycles,18250
+rbu_top,bench_full_lane_header_cycles,8265
 rbu_top,bench_full_lane_idle_empty_cycles,0
-rbu_top,bench_full_lane_idle_waiting_cycles,306
-rbu_top,bench_full_lane_ray_cycles,3282
+rbu_top,bench_full_lane_idle_waiting_cycles,10152
+rbu_top,bench_full_lane_ray_cycles,61581
 rbu_top,bench_full_lane_stalled_cycles,0
-rbu_top,bench_full_offered_per_cycle,1.828
-rbu_top,bench_full_rays_in_per_cycle,1.827
-rbu_top,bench_full_rays_per_cycle,1.641
-rbu_top,bench_full_sram_enable_fraction,0.434
-rbu_top,bench_full_sram_enable_fraction_max,0.47
-rbu_top,bench_full_start_ns,1508.4
-rbu_top,bench_header_deadlines,21
+rbu_top,bench_full_offered_per_cycle,1.544
+rbu_top,bench_full_rays_in_per_cycle,1.544
+rbu_top,bench_full_rays_per_cycle,1.54
+rbu_top,bench_full_sram_enable_fraction,0.385
+rbu_top,bench_full_sram_enable_fraction_max,0.389
+rbu_top,bench_full_start_ns,9288.8
+rbu_top,bench_header_deadlines,551
 rbu_top,bench_header_latency_max,7
 rbu_top,bench_idle_end_ns,2070.2
 rbu_top,bench_idle_input_stall_cycles,0
@@ -141,40 +144,41 @@ rbu_top,bench_idle_rays_per_cycle,0
 rbu_top,bench_idle_sram_enable_fraction,0
 rbu_top,bench_idle_sram_enable_fraction_max,0
 rbu_top,bench_idle_start_ns,292.4
-rbu_top,bench_quarter_close_age,756
+rbu_top,bench_quarter_close_age,769
 rbu_top,bench_quarter_close_evict,0
 rbu_top,bench_quarter_close_full,2
-rbu_top,bench_quarter_end_ns,15773.2
+rbu_top,bench_quarter_end_ns,57563
 rbu_top,bench_quarter_input_stall_cycles,0
-rbu_top,bench_quarter_lane_header_cycles,938
-rbu_top,bench_quarter_lane_idle_empty_cycles,2163
-rbu_top,bench_quarter_lane_idle_waiting_cycles,9651
-rbu_top,bench_quarter_lane_ray_cycles,3246
+rbu_top,bench_quarter_lane_header_cycles,910
+rbu_top,bench_quarter_lane_idle_empty_cycles,1889
+rbu_top,bench_quarter_lane_idle_waiting_cycles,10137
+rbu_top,bench_quarter_lane_ray_cycles,3062
 rbu_top,bench_quarter_lane_stalled_cycles,0
-rbu_top,bench_quarter_offered_per_cycle,0.41
-rbu_top,bench_quarter_rays_in_per_cycle,0.41
-rbu_top,bench_quarter_rays_per_cycle,0.406
-rbu_top,bench_quarter_share_of_full,0.247
-rbu_top,bench_quarter_sram_enable_fraction,0.102
-rbu_top,bench_quarter_sram_enable_fraction_max,0.115
-rbu_top,bench_quarter_start_ns,8662.1
-rbu_top,bench_rays_per_cycle,1.641
+rbu_top,bench_quarter_offered_per_cycle,0.385
+rbu_top,bench_quarter_rays_in_per_cycle,0.385
+rbu_top,bench_quarter_rays_per_cycle,0.383
+rbu_top,bench_quarter_share_of_full,0.249
+rbu_top,bench_quarter_sram_enable_fraction,0.096
+rbu_top,bench_quarter_sram_enable_fraction_max,0.105
+rbu_top,bench_quarter_start_ns,50451.9
+rbu_top,bench_rays_per_cycle,1.54
 rbu_top,bench_tracker_most_outstanding,32
-rbu_top,bench_workload_close_age,59
-rbu_top,bench_workload_close_evict,0
-rbu_top,bench_workload_close_full,326
-rbu_top,bench_workload_end_ns,3286.2
-rbu_top,bench_workload_input_stall_cycles,343
-rbu_top,bench_workload_lane_header_cycles,410
+rbu_top,bench_workload_close_age,378
+rbu_top,bench_workload_close_evict,326
+rbu_top,bench_workload_close_full,4516
+rbu_top,bench_workload_end_ns,44844
+rbu_top,bench_workload_held_change,167
+rbu_top,bench_workload_input_stall_cycles,18250
+rbu_top,bench_workload_lane_header_cycles,8265
 rbu_top,bench_workload_lane_idle_empty_cycles,0
-rbu_top,bench_workload_lane_idle_waiting_cycles,306
-rbu_top,bench_workload_lane_ray_cycles,3282
+rbu_top,bench_workload_lane_idle_waiting_cycles,10152
+rbu_top,bench_workload_lane_ray_cycles,61581
 rbu_top,bench_workload_lane_stalled_cycles,0
-rbu_top,bench_workload_offered_per_cycle,1.828
-rbu_top,bench_workload_rays_in_per_cycle,1.827
-rbu_top,bench_workload_sram_enable_fraction,0.434
-rbu_top,bench_workload_sram_enable_fraction_max,0.47
-rbu_top,bench_workload_start_ns,1508.4
+rbu_top,bench_workload_offered_per_cycle,1.544
+rbu_top,bench_workload_rays_in_per_cycle,1.544
+rbu_top,bench_workload_sram_enable_fraction,0.385
+rbu_top,bench_workload_sram_enable_fraction_max,0.389
+rbu_top,bench_workload_start_ns,9288.8
 rbu_top,cell_area_um2,8527.51
 rbu_top,core_area_um2,154542
 rbu_top,die_area_um2,158168
