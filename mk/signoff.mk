@@ -3,11 +3,15 @@
 # ============================================================================
 
 SIGNOFF_OUT     := $(BUILD)/signoff
-SIGNOFF_THREADS := 8
+SIGNOFF_JOBS    := 4
+SIGNOFF_THREADS_rbu_slice := 4
+SIGNOFF_THREADS_rbu_top   := 8
 
-# Every step runs even when an earlier one fails, and the summary counts
-# them. A level's signoff run is judged by its verdict line: SIGNOFF OPEN
-# exits 0 but leaves items on the pending list.
+# Every step runs even when another one fails, and the summary counts them.
+# After the build the steps run side by side, four at a time, each with its
+# output in steps/STEP.log; the targets wait for the top's signoff run,
+# whose bench logs they read. A level's signoff run is judged by its
+# verdict line: SIGNOFF OPEN exits 0 but leaves items on the pending list.
 SIGNOFF_STEPS := \
   build \
   views \
@@ -18,28 +22,40 @@ SIGNOFF_STEPS := \
   xprop \
   targets
 
+SIGNOFF_VERDICTS := $(addprefix $(SIGNOFF_OUT)/steps/,$(SIGNOFF_STEPS))
+
 .PHONY: signoff $(addprefix signoff-step-,$(SIGNOFF_STEPS))
 
 signoff:
-	@mkdir -p $(SIGNOFF_OUT)
+	@rm -rf $(SIGNOFF_OUT)/steps
+	@mkdir -p $(SIGNOFF_OUT)/steps
+	@$(MAKE) --no-print-directory -j $(SIGNOFF_JOBS) $(SIGNOFF_VERDICTS)
 	@passed=0; failed=0; \
 	for step in $(SIGNOFF_STEPS); do \
-	  echo "=== signoff step $$step"; \
-	  if $(MAKE) --no-print-directory signoff-step-$$step; then \
-	    passed=$$((passed + 1)); echo "=== signoff step $$step: passed"; \
-	  else \
-	    failed=$$((failed + 1)); echo "=== signoff step $$step: FAILED"; \
-	  fi; \
+	  verdict=$$(cat $(SIGNOFF_OUT)/steps/$$step); \
+	  echo "=== signoff step $$step: $$verdict"; \
+	  if [ "$$verdict" = passed ]; then passed=$$((passed + 1)); else failed=$$((failed + 1)); fi; \
 	done; \
 	echo "signoff: $$passed passed, $$failed failed"; \
 	test $$failed -eq 0
+
+# A step's verdict goes into a file, so that a failed step stops no other.
+# Each step's own make runs serially.
+$(SIGNOFF_VERDICTS): $(SIGNOFF_OUT)/steps/%:
+	@echo "=== signoff step $* started $$(date +%T), output in $@.log"
+	@if $(MAKE) --no-print-directory -j 1 signoff-step-$* > $@.log 2>&1; then \
+	  echo passed > $@; else echo FAILED > $@; fi
+	@echo "=== signoff step $*: $$(cat $@) $$(date +%T)"
+
+$(addprefix $(SIGNOFF_OUT)/steps/,views signoff-rbu_slice signoff-rbu_top flat-sta scan-shift): $(SIGNOFF_OUT)/steps/build
+$(SIGNOFF_OUT)/steps/targets: $(SIGNOFF_OUT)/steps/signoff-rbu_top
 
 # The top's LEF and Liberty come with the views
 signoff-step-build:
 	$(MAKE) --no-print-directory final-rbu_slice abstract-rbu_slice final-rbu_top
 
 signoff-step-signoff-rbu_slice signoff-step-signoff-rbu_top: signoff-step-signoff-%:
-	signoff run signoff/$*.toml -j $(SIGNOFF_THREADS) --out $(SIGNOFF_OUT)/$* \
+	signoff run signoff/$*.toml -j $(SIGNOFF_THREADS_$*) --out $(SIGNOFF_OUT)/$* \
 	  | tee $(SIGNOFF_OUT)/$*.log; \
 	tail -1 $(SIGNOFF_OUT)/$*.log | grep -q '^SIGNOFF PASS'
 
