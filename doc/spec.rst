@@ -372,19 +372,19 @@ RTL bench, seeds 1 to 100, range                   1.495 to 1.591
 RTL bench, seeds 1 to 100, mean                    1.551
 =================================================  ==============
 
-The model's steady means come from 4 runs of 50,000 cycles, and its
-start-up window figures from 20 seeds of 2,000 cycles opened after 2,000
-rays (record sections 4.1 and 6), which lie in the start-up transient. The
-RTL's figure is below the model's. Its mean over 100 seeds is 0.097 below
-the model's steady mean for the same arrangement, and the cause is not yet
-found. Over seeds 1 to 100 the standard deviation is 0.016 (1.0%) and the
-standard error of the mean 0.002, and seed 1 lies 0.7% below the mean of
-the other 99 seeds. The two 20,000-cycle halves of one window differ with a
-standard deviation of 2.0% (seed 1: 1.515 and 1.564), so one seed's figure
-is steady to about 1% only over the whole window. The rays held in the unit
-changed over the window by at most 0.95% of the rays sent, against the 2%
-that the bench allows. The target of 2.0 stays open in the limits with the
-derivation above.
+The model's steady means come from 4 runs of 50,000 cycles, and its start-up
+window figures from 20 seeds of 2,000 cycles opened after 2,000 rays (record
+sections 4.1 and 6), which lie in the start-up transient. The RTL's figure
+is below the model's. Its mean over 100 seeds is 0.097 below the model's
+steady mean for the same arrangement, and the cause is not yet found. Over
+seeds 1 to 100 the standard deviation is 0.016 (1.0%) and the standard error
+of the mean 0.002, and seed 1 lies 0.7% below the mean of the other 99
+seeds. The two 20,000-cycle halves of one window differ with a standard
+deviation of 2.0% (seed 1: 1.515 and 1.564), so one seed's figure is steady
+to about 1% only over the whole window. Over seeds 1 to 200 of ``make
+bench-store`` the rays held in the unit changed over the window by at most
+1.01% of the rays sent, against the 2% that the bench allows. The target of
+2.0 stays open in the limits with the derivation above.
 
 The bench splits the output lane cycles of its window, and the model splits
 those of its steady runs, as given below per cycle. Each sum is 2.0 less
@@ -407,47 +407,46 @@ port not ready                                0.000
 sum                                           0.460          0.372
 ============================================  =============  ===========
 
-The header beats cost the two about the same. At seed 1 the RTL loses
-0.254 lane cycles per cycle while a closed bin waits for its packet to
-start, which the bench does not split further, against 0.156 for the
-model's three causes together. That loss accounts for the RTL's gap to
-the model. On the input side the model loses 0.113 cycles per cycle to both
-heads wanting one slice and 0.253 to rays waiting for a free bin. Neither reaches the output, because the lanes limit the
-unit. The model also finds that a tracker of 8 entries interleaves the
-slices better in the L1 order and raises its figure to 1.716 at 16 bins
-(record section 3.3), while the tracker depth of 32 is fixed by Erica-RBU
-Ports, Registers and Timing, section 2.
+The header beats cost the two about the same. At seed 1 the RTL loses 0.254
+lane cycles per cycle while a closed bin waits for its packet to start,
+which the bench does not split further, against 0.156 for the model's three
+causes together. That loss accounts for the RTL's gap to the model. On the
+input side the model loses 0.113 cycles per cycle to both heads wanting one
+slice and 0.253 to rays waiting for a free bin. Neither reaches the output,
+because the lanes limit the unit. The model also finds that a tracker of 8
+entries interleaves the slices better in the L1 order and raises its figure
+to 1.716 at 16 bins (record section 3.3), while the tracker depth of 32 is
+fixed by Erica-RBU Ports, Registers and Timing, section 2.
 
-The single SRAM port of each slice costs no sustained throughput. The
-model and the bench were run on the same seeds with the port as built and
-with an ideal store that also writes in a read cycle (Model and Bench Run:
-Single SRAM Port, ``make model-store`` at seed 1 and ``make bench-store``
-at seeds 1 to 200, both at commit 684b908). The model runs the RTL's
-arrangement, with the shared input queue, a drain buffer of 4 and equal
-lanes. The table gives both figures, and the gain is the ideal store's
-figure less the single port's.
+The single SRAM port of each slice costs no sustained throughput. The model
+and the bench were run on the same seeds with the port as built and with an
+ideal store that also writes in a read cycle (Model and Bench Run: Single
+SRAM Port, ``make model-store`` at seed 1 at commit 684b908), and ``make
+bench-store`` ran the bench's window at seeds 1 to 200 at commit a8835d6.
+The model runs the RTL's arrangement, with the shared input queue, a drain
+buffer of 4 and equal lanes. The table gives both figures, and the gain is
+the ideal store's figure less the single port's.
 
 ===========================================  ===========  ===========  ======
 Run                                          Single port  Ideal store  Gain
 ===========================================  ===========  ===========  ======
 model, steady mean, RTL arrangement          1.664        1.659        -0.005
-model, bench window, RTL arrangement, mean   1.647        1.677        +0.031
-RTL bench, start-up window, seed 1           1.624        1.560        -0.064
-RTL bench, start-up window, seeds 1 to 200   1.604        1.599        -0.004
+model, start-up window, RTL arrangement      1.647        1.677        +0.031
+RTL bench, ``test=workload`` seed 1          1.540        1.541        +0.001
+RTL bench, seeds 1 to 200, mean              1.551        1.548        -0.003
 ===========================================  ===========  ===========  ======
 
 A drain read takes the port ahead of a queued write, so a read never waits
 for the port. A write waits in 0.149 of a slice's cycles in the model's
-steady runs and 0.137 on the bench, mostly while the slice sends a packet
+steady runs and 0.122 on the bench, mostly while the slice sends a packet
 and reads in every ray beat. The waiting ray keeps its input-queue credit,
 which costs 0.052 input cycles per cycle. The lanes limit the unit, so the
 ideal store loses about as many input cycles waiting for a free bin. The
-standard error of the gain is 0.003 in the model's steady runs and 0.005
-over the bench's 200 seeds. The bench rows come from the 2,000-cycle window
-opened after 2,000 rays, which ``make bench-store`` ran at that commit. The
-model's window gain of 0.031 belongs to the start-up transient. With the window opened after 6,000 rays the gain is
--0.046, and after 12,000 or 24,000 rays it is within its standard error of
-0.008.
+standard error of the gain is 0.003 in the model's steady runs and 0.002
+over the bench's 200 seeds, and every one of its 400 runs passed. The
+model's gain of 0.031 in the start-up window comes from the start-up
+transient. With the window opened after 6,000 rays the gain is -0.046, and
+after 12,000 or 24,000 rays it is within its standard error of 0.008.
 
 2.10 Paths at the ports
 -----------------------
