@@ -132,6 +132,7 @@ Record                 Content
 ``sizing``             slice cell counts at ``BINS`` = 8, 16 and 32, and the choice
 ``lane_choice``        header latency missed behind a held port, and the lane fix
 ``single_port``        the single SRAM port against an ideal store, model and bench
+``throughput_window``  the start-up of the sustained workload, the bench's window past it and its balance check
 ``rbu_slice_clock_1``  the slice's SRAM clocks and the root delay of its register tree
 ``rbu_top_clock_1``    the top's clock structure, its balance to the slices, and the tree builder's delay buffers
 ``rbu_top_clock_2``    cloned clock gates, group buffers for ungated registers, SLVT tree

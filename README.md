@@ -239,7 +239,8 @@ gives the release run's figures.
   inputs, which the top alone passes on the slice's view by 15.3 ps.
   `make targets`: every target passes but power (idle 15.4%, quarter
   rate 61.5%); the clock target passes again.
-- **Throughput window (testbench, commit a8835d6).** The bench measures
+- **Throughput window (testbench, commit a8835d6, record
+  `throughput_window`).** The bench measures
   `rays_per_cycle` over 40,000 cycles once 16,000 rays have entered, past
   the start-up, and fails when the rays held in the unit change over the
   window by more than 2% of the rays sent. Seed 1 gives 1.540 and seeds 1
