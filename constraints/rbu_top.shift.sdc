@@ -22,11 +22,6 @@ set_timing_derate -late  1.05 -cell_delay
 set_timing_derate -early 0.95 -net_delay
 set_timing_derate -late  1.05 -net_delay
 
-# The slices' timing views carry the late derate in their delays. They
-# take the rest of the early derate (0.95/1.05) and nothing more late.
-set_timing_derate -early 0.9048 -cell_delay [get_cells u_slice_*]
-set_timing_derate -late  1.0    -cell_delay [get_cells u_slice_*]
-
 # ---------------------------------------------------------------------------
 # Port electrical
 # ---------------------------------------------------------------------------

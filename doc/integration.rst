@@ -43,9 +43,9 @@ LEF                    ``LEVEL.lef``               ``write_abstract_lef`` in the
                                                                                      obstruction over every layer used.
 Liberty                ``LEVEL_slow.lib``,         ``write_timing_model``, one       the kit's SS, TT and FF cell models, the
                        ``LEVEL_typical.lib``,      session a corner with only        one extraction corner, mode ``func``, the
-                       ``LEVEL_fast.lib``          that corner's libraries, then     SDC's derates, and at the top the slice's
-                                                   moved by the SDC's derates        own Liberty views. SRAM arcs use the
-                                                                                     typical-only model.
+                       ``LEVEL_fast.lib``          that corner's libraries, its      SDC's derates in the checks, and at the
+                                                   checks then moved by the SDC's    top the slice's own Liberty views. SRAM
+                                                   derates                           arcs use the typical-only model.
 mean arrival           ``LEVEL_CORNER.latency``    ``mean_clock_arrival clk`` in     the same session as the Liberty view
                                                    each Liberty session
 netlist                ``LEVEL.v``                 ``write_verilog`` without taps,   the database alone
@@ -71,17 +71,18 @@ this moves the ``clk`` arcs by up to 34.5 ps and the ``clk_reg`` arcs by
 up to 31.9 ps (record ``views_1``). The timing model lists ``VDD`` and
 ``VSS`` as plain inputs without arcs.
 
-``write_timing_model`` leaves the SDC's derates out of every arc, so each
-view is moved by them in the session that writes it. A setup or hold value
-moves by the change that the derates make in its port's worst slack, with
-the input timed from its clock alone. A clock-to-output table is scaled by
-the ratio of its output's late arrivals, and the clock tree paths by that
-of the register clock arrivals. The checks therefore carry the 5%
-variation in full. The delays carry the late derate at every corner, so a
-level that instantiates the block must derate its cells early by 0.95/1.05
-(0.9048) and late by 1, as the top's SDC does for the slices. The flow
-reports the early to late ratio of every output's arrivals in the session
-(FLW-1064); on the slice it is 0.9048 throughout. The kit models the SRAM macro at one
+``write_timing_model`` leaves the SDC's derates out of every arc. A level
+that instantiates the block derates the view's delays as it derates any
+cell, 0.95 early and 1.05 late, as the top's SDCs do for the slices and as
+signoff requires of every cell. A check is not a cell delay, and no derate
+at the level above reaches it, so each setup and hold value is moved in
+the session that writes the view: by the change that the derates make in
+its port's worst slack, with the input timed from its clock alone. The
+checks therefore carry the 5% variation in full, and the delays carry
+none. The flow reports the ratio of every output's arrivals with and
+without the derates (FLW-1064). On the slice's clock tree stage each was
+1.05 late and 0.95 early (record ``views_2``), so the level above
+reproduces them exactly. The kit models the SRAM macro at one
 typical corner only (0.7 V, 25 C), with a 10% derate in the slice's
 constraints, so every arc that passes through an SRAM is an estimate.
 

@@ -7,12 +7,11 @@ Views Run 2: On-chip Variation in the Liberty Views
 
 The runs below wrote the slice's slow and fast Liberty views from the
 clock tree stage (``4_cts.odb``, estimated parasitics, propagated clocks)
-of the release 2 clone, once with ``flow/lib/abstract.tcl`` of commit
-6d00f52 and once with that of commit f360ed9, each in a session of its
+of a release clone, once with ``flow/lib/abstract.tcl`` of commit
+6d00f52 and once with its present form, each in a session of its
 own on four threads. ``scripts/check_view_timing.tcl`` then compared
 every setup and hold value of each view with the same check timed at its
-port in the derated session. The routed views of release 2 come from the
-same script.
+port in the derated session.
 
 2 Cause
 =======
@@ -31,37 +30,43 @@ into ``u_slice_3/u_ray_queue/data_q[1560]`` passed the top's signoff at
 =====
 
 The script now times each port with the SDC's derates and again without
-them (``unset_timing_derate``), and moves the model written without them:
-
-- each setup and hold value by the change in its port's worst slack of
-  that edge;
-- each clock-to-output table by the ratio of its output's late arrivals;
-- the minimum and maximum clock tree paths by the ratio of the register
-  clock arrivals, early and late.
+them (``unset_timing_derate``), and moves each setup and hold value of
+the model written without them by the change in its port's worst slack of
+that edge. The delays stay as written: the level above derates them as it
+derates any cell.
 
 A first version took the slacks with the SDC's input delays, which count
 from a reference register (``at_mean_arrival``). That register's derated
 clock arrival then entered the difference, and every check came out
 12.3 ps too pessimistic in setup and 11.6 ps in hold, 5% of the slice's
 240.6 ps mean arrival. The inputs are now timed from their clock alone
-(``set_input_delay 0``) after the model is written. The ratio of early to
-late arrival came to 0.9048 on every output of the slice, so the delays
-carry the late derate and the top's SDCs derate the slice instances early
-by 0.9048 and late by 1.
+(``set_input_delay 0``) after the model is written.
+
+A second version also scaled the clock-to-output tables by the ratio of
+their outputs' late arrivals, and the top's SDCs derated the slice
+instances by 0.9048 early and 1 late in its place. ``signoff run --early``
+on the top's netlist then failed its SDC check::
+
+    FAIL  sdc          19 of 21 items passed, 66 s
+            fail derate/func: u_slice_0 -late, u_slice_1 -late, u_slice_2 -late and 13 more: under 5% (depth-based derates need timing.depth_derates)
+
+Signoff holds every cell at the top to the full derate, so the delays of
+the views carry none, and the top derates them by 0.95 and 1.05 like
+every other cell. The outputs' arrivals with and without the derates came
+to exactly 1.05 late and 0.95 early on every output of the slice
+(FLW-1064), so that derate reproduces the slice's own.
 
 4 Figures
 =========
 
-The table gives the change from the old view to the new one.
+The table gives the change from the old view to the new one. The
+clock-to-output tables and the clock tree paths are unchanged.
 
 ===========================================  ==================  ==================
 Arc                                          Slow view           Fast view
 ===========================================  ==================  ==================
 setup values, 1,504 arcs                     +13.03 to +33.34    +7.90 to +20.46
 hold values, 1,504 arcs                      +13.58 to +21.06    +8.20 to +12.09
-clock-to-output tables                       x 1.0500            x 1.0500
-``min_clock_tree_path`` rise                 204.07 to 193.87    128.44 to 122.02
-``max_clock_tree_path`` rise                 281.07 to 295.13    189.51 to 198.99
 ``ray_data[12]`` setup, rise                 -72.06 to -53.06    -72.73 to -61.47
 ===========================================  ==================  ==================
 
@@ -72,7 +77,5 @@ The check against the derated session::
     new view  check_view_timing rbu_slice slow: 3008 checks, worst difference 0.00 ps (ray_data[12] setup fall), passed
     new view  check_view_timing rbu_slice fast: 3008 checks, worst difference 0.00 ps (desc_data[403] setup rise), passed
 
-The top's clock balance takes the centre of the slice's window from the
-two tree paths of the slow view, so it moves from 242.6 ps to 244.5 ps on
-this stage. The clock-to-output tables were not compared with the
-derated session's arrivals by a check of their own.
+The clock-to-output tables were not compared with the derated session's
+arrivals by a check of their own.

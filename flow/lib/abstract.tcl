@@ -37,14 +37,12 @@ set view $out/$::env(DESIGN_NAME)_$corner.lib
 # ----------------------------------------------------------------------------
 # On-chip variation
 # ----------------------------------------------------------------------------
-# write_timing_model leaves out set_timing_derate, in delays and in check
-# values alike. Each port is therefore timed with the SDC's derates and
-# without them, and the model written without them is moved by the
-# difference: a check by the change in its port's worst slack, a clock to
-# output delay by the ratio of its output's arrivals, and the clock tree
-# paths by the ratio of the register clock arrivals. Delays take the late
-# derate at every corner, so the level above derates them early by
-# early/late (0.95/1.05) and late by 1.
+# write_timing_model leaves out set_timing_derate. The level above derates
+# the view's delays as it derates any cell's, and signoff holds every cell
+# there to the full 5%, so the delays stay as written. A check is not a
+# cell delay and no derate above reaches it: each port is timed with the
+# SDC's derates and without them, and each setup and hold value moves by
+# the change in its port's worst slack.
 proc port_timing {} {
   set timing {}
   foreach port [all_inputs -no_clocks] {
@@ -63,16 +61,9 @@ proc port_timing {} {
         [sta::time_sta_ui [[lindex $ends 0] data_arrival_time]]
     }
   }
-  set clock_pins [all_registers -clock_pins]
-  foreach key {max_rise min_rise} {
-    set sum 0.0
-    foreach pin $clock_pins {
-      set sum [expr {$sum + [get_property $pin arrival_$key]}]
-    }
-    dict set timing clock_tree $key $sum
-  }
   return $timing
 }
+
 # Mean register arrival below the clock pin, for the top's tree
 set channel [open $out/$::env(DESIGN_NAME)_$corner.latency w]
 puts $channel [format "%.2f" [mean_clock_arrival clk]]
@@ -132,54 +123,30 @@ foreach line $lines {
   if {[regexp {^\s*pin\("?([^")]+)"?\)} $line -> pin]} {
     set type ""
   } elseif {[regexp {timing_type : (\w+);} $line -> type]} {
-    set table ""
-  } elseif {[regexp {^\s*(rise_constraint|fall_constraint|cell_rise|cell_fall|rise_transition|fall_transition)\s*\(} $line -> table]} {
+    if {$type ni {setup_rising hold_rising recovery_rising removal_rising
+                  rising_edge min_clock_tree_path max_clock_tree_path}} {
+      utl::error FLW 1063 "No derate rule for the $type arc of $pin in $view."
+    }
+  } elseif {[regexp {^\s*(rise|fall)_constraint\s*\(} $line -> edge]} {
   } elseif {[regexp {values\(} $line] || $continued} {
     set continued [expr {![regexp {\)} $line]}]
-    if {$table in {rise_transition fall_transition}} {
-      lappend text $line
-      continue
+    if {$type in {setup_rising hold_rising recovery_rising removal_rising}} {
+      set min_max [expr {$type in {setup_rising recovery_rising} ? "max" : "min"}]
+      set before [timing_value $plain $pin ${min_max}_$edge]
+      set after [timing_value $derated $pin ${min_max}_$edge]
+      if {$before eq "" || $after eq ""} {
+        utl::error FLW 1061 "$type arc of $pin in $view has no constrained path for its derate."
+      }
+      set offset [expr {$before - $after}]
+      set start 0
+      while {[regexp -start $start -indices {(-?[0-9]+\.?[0-9]*(?:[eE][-+]?[0-9]+)?)} $line range]} {
+        lassign $range first last
+        set value [format "%.5f" [expr {[string range $line $first $last] + $offset}]]
+        set line [string replace $line $first $last $value]
+        set start [expr {$first + [string length $value]}]
+      }
+      incr moved
     }
-    set edge [expr {[string match rise* $table] || $table eq "cell_rise" ? "rise" : "fall"}]
-    set offset 0.0
-    set scale 1.0
-    switch -glob -- $type {
-      setup_* - recovery_* - hold_* - removal_* {
-        set min_max [expr {[string match setup_* $type] || [string match recovery_* $type] ? "max" : "min"}]
-        set before [timing_value $plain $pin ${min_max}_$edge]
-        set after [timing_value $derated $pin ${min_max}_$edge]
-        if {$before eq "" || $after eq ""} {
-          utl::error FLW 1061 "$type arc of $pin in $view has no constrained path for its derate."
-        }
-        set offset [expr {$before - $after}]
-      }
-      rising_edge - falling_edge {
-        set before [timing_value $plain $pin max_$edge]
-        set after [timing_value $derated $pin max_$edge]
-        if {$before eq "" || $after eq "" || $before <= 0} {
-          utl::error FLW 1062 "$type arc of $pin in $view has no constrained path for its derate."
-        }
-        set scale [expr {$after / $before}]
-      }
-      min_clock_tree_path - max_clock_tree_path {
-        set key [expr {$type eq "max_clock_tree_path" ? "max_rise" : "min_rise"}]
-        if {[dict get $plain clock_tree $key] > 0} {
-          set scale [expr {[dict get $derated clock_tree $key] / [dict get $plain clock_tree $key]}]
-        }
-      }
-      default {
-        utl::error FLW 1063 "No derate rule for the $type arc of $pin in $view."
-      }
-    }
-    set start 0
-    while {[regexp -start $start -indices {(-?[0-9]+\.?[0-9]*(?:[eE][-+]?[0-9]+)?)} $line range]} {
-      lassign $range first last
-      set value [string range $line $first $last]
-      set value [format "%.5f" [expr {$value * $scale + $offset}]]
-      set line [string replace $line $first $last $value]
-      set start [expr {$first + [string length $value]}]
-    }
-    incr moved
   }
   lappend text $line
 }
@@ -187,29 +154,28 @@ set channel [open $view w]
 puts -nonewline $channel [join $text "\n"]
 close $channel
 
-# Early against late on the outputs, which the level above takes as 0.95/1.05
-set lowest 1.0
-set highest 0.0
-set outputs {}
+# The outputs' arrivals with the derates against those without, which the
+# level above reproduces only where every delay behind an output takes the
+# same derate (an SRAM arc takes 10%)
+set ratios {max {} min {}}
 foreach port [all_outputs] {
-  lappend outputs [get_full_name $port]
-}
-dict for {name keys} $plain {
-  foreach edge {rise fall} {
-    set late_before [timing_value $plain $name max_$edge]
-    set late_after [timing_value $derated $name max_$edge]
-    set early_before [timing_value $plain $name min_$edge]
-    set early_after [timing_value $derated $name min_$edge]
-    if {$name in $outputs && $late_before ne "" && $early_before ne ""
-        && $late_before > 0 && $early_before > 0} {
-      set ratio [expr {($early_after / $early_before) / ($late_after / $late_before)}]
-      set lowest [expr {min($lowest, $ratio)}]
-      set highest [expr {max($highest, $ratio)}]
+  set name [get_full_name $port]
+  foreach key {max_rise max_fall min_rise min_fall} {
+    set before [timing_value $plain $name $key]
+    set after [timing_value $derated $name $key]
+    if {$before ne "" && $after ne "" && $before > 0} {
+      dict lappend ratios [lindex [split $key _] 0] [expr {$after / $before}]
     }
   }
 }
-utl::info FLW 1064 [format "Derated $moved tables of %s; outputs' early to late ratio %.4f to %.4f." \
-  $view $lowest $highest]
+foreach side {max min} {
+  if {[llength [dict get $ratios $side]] == 0} {
+    utl::error FLW 1062 "No output of $view has a $side arrival to compare."
+  }
+}
+utl::info FLW 1064 [format "Derated %d check tables of %s; outputs' late ratio %.4f to %.4f, early %.4f to %.4f." \
+  $moved $view {*}[lrange [lsort -real [dict get $ratios max]] 0 0] [lindex [lsort -real [dict get $ratios max]] end] \
+  {*}[lrange [lsort -real [dict get $ratios min]] 0 0] [lindex [lsort -real [dict get $ratios min]] end]]
 
 # Before the clock tree each clock gate drives hundreds of flops, and the
 # model's max_clock_tree_path comes to about 1 ns. The top, with ideal
