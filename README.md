@@ -42,6 +42,12 @@ its figure and cause.
   Liberty views carries the 5% variation, and `make views` holds each one
   to the derated design within 2 ps (Erica-RBU Integration Notes,
   section 1). No top has been laid out and signed off on those views yet.
+  Top route 17, `make signoff` on a fresh clone with views whose checks
+  carried the variation, was stopped in its hold ECO: after the first
+  round setup stood at -114.0 ps and hold at -14.1 ps on the flow's
+  extraction, on a clock tree 26.6 ps later at the port registers than
+  route 16's (record `rbu_top_route_17`). A `make signoff` on a fresh
+  clone of commit 1fbddf6 has not finished.
 - **Power.** Idle and quarter-rate power miss their targets (route 16:
   15.4% and 61.5% against 15% and 40%), with the full load taken from
   the bench's earlier window in the start-up.
