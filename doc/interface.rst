@@ -175,7 +175,8 @@ drops ``reg_req``, the unit drops ``reg_ack``, and the host may start the
 next access once ``reg_ack`` is low. ``reg_ack`` and ``reg_rdata`` come from
 flip-flops. The unit samples ``reg_req`` and the fields into flip-flops
 first. ``reg_ack`` rises at the second rising edge of ``clk_reg`` after
-``reg_req`` rises and falls at the second after ``reg_req`` falls. Byte address bits 1:0 are ignored.
+``reg_req`` rises, but not before the fourth after ``rst_reg_n`` rises,
+and falls at the second after ``reg_req`` falls. Byte address bits 1:0 are ignored.
 
 3.6 Test ports
 --------------

@@ -661,8 +661,10 @@ these cases drops a ray.
    * - ``ray_outN_ready`` low
      - The port FIFO fills and the lane arbiter stops the ``out_credit``
        pulses of that lane. The packet keeps its lane. The other lane runs
-       on until a response for a slice whose packet waits for the held port
-       heads the L1 stream (section 2.5). From then both ports, and then
+       on until the response at the head of the L1 stream is for a slice
+       that cannot start its packet (Erica-RBU Ports, Registers and Timing,
+       section 3.4) because an earlier packet of the slice is still loading
+       into the held lane. From then both ports, and then
        the inputs, wait until ready rises. The lane choice does not see
        ready, so with both lanes idle a lone packet goes to lane 0 even
        while port 0 is held.
