@@ -46,7 +46,7 @@ Record                 Level  Stage reached       Cells   WNS (ps)  TNS (ps)  Ho
 ``rbu_top_route_14``   top    ECO, GDS, signoff   53,294  +3.7      0         passes     11        0    8,519
 ``rbu_top_route_15``   top    ECO, GDS, signoff   53,395  +6.0      0         passes     11        0    8,529
 ``rbu_top_route_16``   top    ECO, GDS, signoff   53,380  +9.2      0         passes     11        0    8,528
-``rbu_top_route_17``   top    hold ECO round 2    -       -114.0    -         -14.1      24        -    -
+``rbu_top_route_17``   top    hold ECO round 3    -       -10.4     -         -12.4      24        0    -
 =====================  =====  ==================  ======  ========  ========  =========  ========  ===  ==========
 
 Area is standard-cell area without the SRAMs or slices. Overflow is the
@@ -122,8 +122,9 @@ a third round. Its DRC column is the third round's route of the changed
 nets (record ``rbu_top_route_16``).
 Top route 17 is ``make signoff`` on a fresh clone with slice views whose
 checks carry the on-chip variation. It was stopped in its hold ECO's
-second round; its slack and hold are the flow's figures after the first
-round, on that round's extraction, and not signoff's (record
+third round; its slack and hold are the flow's figures before that round,
+on the extraction after the second round's route of every net, and not
+signoff's, and its DRC column is that route (record
 ``rbu_top_route_17``).
 
 2 Other records

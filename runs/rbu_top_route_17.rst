@@ -25,8 +25,8 @@ cannot be signed off; it was carried on to see how the flow meets the
 derated slice checks.
 
 A second clone at commit 1fbddf6 started ``make signoff`` at 21:12:45 in
-a folder of its own. It had not left the top's placement when this
-record was written.
+a folder of its own: that run is top route 18 (record
+``rbu_top_route_18``).
 
 2 Slice
 =======
@@ -109,8 +109,21 @@ from the mean.
 4 Open
 ======
 
-- The ECO's rounds 2 and 3, the final stage and the signoff steps had not
-  ended when this record was written.
+- The run went on after this record was first written, and was stopped
+  with the session at 01:43 during the third round's route of every net.
+  Rounds 2 and 3 read, on each round's extraction::
+
+    [INFO FLW-0960] Before hold ECO round 2, fast: hold -14.1 ps, 268 endpoints below 2.0 ps; setup 64.8 ps.
+    [INFO FLW-0962] Hold ECO round 2: 287 cells inserted (BUFx2_ASAP7_75t_L 1 BUFx2_ASAP7_75t_R 263 BUFx2_ASAP7_75t_SL 2 BUFx4f_ASAP7_75t_R 21), 46 cells resized.
+    [WARNING FLW-0965] No access point at u_slice_4/close_inst[7]: every net is to be routed again in a session of its own (flow/lib/eco_reroute.tcl).
+    [INFO FLW-0960] Before hold ECO round 3, slow: hold 6.8 ps, 0 endpoints below 2.0 ps; setup -10.4 ps.
+    [INFO FLW-0960] Before hold ECO round 3, fast: hold -12.4 ps, 31 endpoints below 2.0 ps; setup 99.9 ps.
+    [INFO FLW-0975] After setup sizing round 3: worst setup -1.0 ps on the estimate of the changed nets.
+    [INFO FLW-0962] Hold ECO round 3: 34 cells inserted (BUFx2_ASAP7_75t_R 33 BUFx2_ASAP7_75t_SL 1), 17 cells resized.
+
+  Round 2's route of every net ended with 0 router violations (31,675,
+  5,027, 3,772, 169, 7, 0). The final stage and the signoff steps were
+  not run.
 - The clock of this run came 26.6 ps later at the port registers than
   route 13's, and the 545 ps bar of ``FLOW_ECO_CLOCK_LATEST``, taken from
   route 15's earliest slice sink, is a fixed figure. Whether the slices'
