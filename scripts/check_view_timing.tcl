@@ -78,6 +78,25 @@ dict for {port arcs} $expected {
   set_input_delay 0 -clock [dict get $clock_of [dict get $arcs clock]] [get_ports $port]
 }
 
+# The view holds an input under a setup exception (the top's resets) as a
+# plain input of its clock, so it is timed here without the exception
+unset_path_exceptions -setup -from [all_inputs -no_clocks]
+
+# The input pins on a port's net
+proc port_loads {name} {
+  set bterm [[ord::get_db_block] findBTerm $name]
+  if {$bterm eq "NULL" || [$bterm getNet] eq "NULL"} {
+    return {}
+  }
+  set loads {}
+  foreach iterm [[$bterm getNet] getITerms] {
+    if {[$iterm isInputSignal]} {
+      lappend loads [sta::find_pin "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"]
+    }
+  }
+  return $loads
+}
+
 set compared 0
 set worst 0.0
 set worst_arc ""
@@ -98,7 +117,15 @@ dict for {port arcs} $expected {
         fail "$port: $check $edge has a view value but no constrained path"
         continue
       }
-      set timed [expr {$check eq "setup" ? $period - $slack : -$slack}]
+      # From the pin, past the SDC's driving cell
+      set key [expr {$check eq "setup" ? "arrival_max_$edge" : "arrival_min_$edge"}]
+      set loads [port_loads $port]
+      if {![llength $loads]} {
+        fail "$port: no load pin to time the driving cell at"
+        continue
+      }
+      set drive [tcl::mathfunc::min {*}[lmap pin $loads {get_property $pin $key}]]
+      set timed [expr {$check eq "setup" ? $period - $slack - $drive : -$slack + $drive}]
       set difference [expr {[dict get $arcs $check $edge] - $timed}]
       incr compared
       if {abs($difference) > abs($worst)} {
@@ -112,8 +139,80 @@ dict for {port arcs} $expected {
     }
   }
 }
-puts [format "check_view_timing %s %s: %d checks, worst difference %.2f ps (%s), %s" \
-  $name $view_corner $compared $worst $worst_arc [expr {$failures ? "$failures failed" : "passed"}]]
+
+# Output arcs: at the SDC's output load each clock-to-output table gives the
+# plain arrival from its clock, the earliest in the fast view and the latest
+# in the slow one
+unset_timing_derate
+set side [expr {$view_corner eq "fast" ? "min" : "max"}]
+proc table_at {index values load} {
+  set last [expr {[llength $index] - 1}]
+  set at 0
+  while {$at < $last - 1 && $load > [lindex $index [expr {$at + 1}]]} {
+    incr at
+  }
+  set x0 [lindex $index $at]
+  set x1 [lindex $index [expr {$at + 1}]]
+  set y0 [lindex $values $at]
+  set y1 [lindex $values [expr {$at + 1}]]
+  return [expr {$y0 + ($y1 - $y0) * ($load - $x0) / ($x1 - $x0)}]
+}
+set channel [open $view]
+set pin ""
+set output 0
+set type ""
+set table ""
+set index {}
+set outputs 0
+while {[gets $channel line] >= 0} {
+  if {[regexp {^\s*pin\("?([^")]+)"?\)} $line -> pin]} {
+    set output [expr {[get_ports -quiet $pin] ne "" && [get_property [get_ports $pin] direction] eq "output"}]
+    set type ""
+    set table ""
+  } elseif {[regexp {related_pin : "([^"]+)";} $line -> clock]} {
+  } elseif {[regexp {timing_type : (\w+);} $line -> type]} {
+  } elseif {[regexp {^\s*(?:rise|fall)_transition\s*\(} $line]} {
+    set table ""
+  } elseif {[regexp {^\s*cell_(rise|fall)\s*\(} $line -> table]} {
+    set index {}
+  } elseif {$output && $type eq "rising_edge" && $table ne "" && [regexp {index_1\("([^"]*)"\)} $line -> list]} {
+    set index [split [string map {" " ""} $list] ","]
+  } elseif {$output && $type eq "rising_edge" && $table ne "" && [regexp {values\("([^"]*)"\)} $line -> list]} {
+    set values [split [string map {" " ""} $list] ","]
+    set edge $table
+    set arc "$pin $edge"
+    set table ""
+    if {![dict exists $clock_of $clock] || [llength $index] < 2 || [llength $index] != [llength $values]} {
+      fail "$arc: no clock on $clock or no one-dimensional table"
+      continue
+    }
+    set port [get_ports $pin]
+    set load [expr {([sta::port_ext_pin_cap $port max] + [sta::port_ext_wire_cap $port max]) * 1e15}]
+    set ends [find_timing_paths -from [dict get $clock_of $clock] -${edge}_to $port -path_delay $side]
+    if {[llength $ends] == 0} {
+      fail "$arc: a view arc but no $side path from $clock"
+      continue
+    }
+    set timed [sta::time_sta_ui [[lindex $ends 0] data_arrival_time]]
+    set difference [expr {[table_at $index $values $load] - $timed}]
+    incr compared
+    incr outputs
+    if {abs($difference) > abs($worst)} {
+      set worst $difference
+      set worst_arc "$arc output"
+    }
+    if {abs($difference) > $tolerance} {
+      fail [format "%s: view %.2f ps at %.2f fF, %s arrival %.2f ps" $arc [table_at $index $values $load] $load $side $timed]
+    }
+  }
+}
+close $channel
+if {$outputs == 0} {
+  fail "$view: no clock-to-output table"
+}
+
+puts [format "check_view_timing %s %s: %d checks, %d of them output tables, worst difference %.2f ps (%s), %s" \
+  $name $view_corner $compared $outputs $worst $worst_arc [expr {$failures ? "$failures failed" : "passed"}]]
 if {$failures} {
   exit 1
 }

@@ -43,11 +43,32 @@ set view $out/$::env(DESIGN_NAME)_$corner.lib
 # cell delay and no derate above reaches it: each port is timed with the
 # SDC's derates and without them, and each setup and hold value moves by
 # the change in its port's worst slack.
+# The input pins on a port's net
+proc port_loads {name} {
+  set bterm [[ord::get_db_block] findBTerm $name]
+  if {$bterm eq "NULL" || [$bterm getNet] eq "NULL"} {
+    return {}
+  }
+  set loads {}
+  foreach iterm [[$bterm getNet] getITerms] {
+    if {[$iterm isInputSignal]} {
+      lappend loads [sta::find_pin "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"]
+    }
+  }
+  return $loads
+}
+
 proc port_timing {} {
   set timing {}
   foreach port [all_inputs -no_clocks] {
+    set loads [port_loads [get_full_name $port]]
     foreach key {max_rise max_fall min_rise min_fall} {
       dict set timing [get_full_name $port] $key [get_property $port slack_$key]
+      # The SDC's driving cell, as the arrival at the port's first pins
+      set arrivals [lmap pin $loads {get_property $pin arrival_$key}]
+      if {[llength $arrivals]} {
+        dict set timing [get_full_name $port] drive_$key [tcl::mathfunc::min {*}$arrivals]
+      }
     }
   }
   foreach port [all_outputs] {
@@ -94,6 +115,14 @@ foreach line $lines {
   }
 }
 
+# write_timing_model times an input under a setup exception as a plain
+# input of its clock: the top's resets, bounded by set_max_delay
+# -ignore_clock_latency, get the first synchronizer stage's setup less the
+# clock's latency (rst_n at SS in top route 18: -304.3 ps in the view, 180.6
+# ps under the bound). Their derate is taken on that same timing. The hold
+# exception stays: the view has no hold arc where the SDC voids the check.
+unset_path_exceptions -setup -from [all_inputs -no_clocks]
+
 set derated [port_timing]
 unset_timing_derate
 set plain [port_timing]
@@ -138,6 +167,16 @@ foreach line $lines {
         utl::error FLW 1061 "$type arc of $pin in $view has no constrained path for its derate."
       }
       set offset [expr {$before - $after}]
+      # The check counts from the pin: the SDC's driving cell stands for the
+      # level above's driver, which that level times itself. Left in, it
+      # put u_slice_3/ray_data[0]'s setup 15.5 ps late at SS, and so the
+      # top's path into it 12.4 ps below the flat figure in top route 18,
+      # and each hold value as much on the other side.
+      set drive [timing_value $derated $pin drive_${min_max}_$edge]
+      if {$drive eq ""} {
+        utl::error FLW 1066 "$pin in $view has no load pin to time its driving cell at."
+      }
+      set offset [expr {$min_max eq "max" ? $offset - $drive : $offset + $drive}]
       set start 0
       while {[regexp -start $start -indices {(-?[0-9]+\.?[0-9]*(?:[eE][-+]?[0-9]+)?)} $line range]} {
         lassign $range first last
@@ -176,6 +215,94 @@ foreach side {max min} {
 utl::info FLW 1064 [format "Derated %d check tables of %s; outputs' late ratio %.4f to %.4f, early %.4f to %.4f." \
   $moved $view {*}[lrange [lsort -real [dict get $ratios max]] 0 0] [lindex [lsort -real [dict get $ratios max]] end] \
   {*}[lrange [lsort -real [dict get $ratios min]] 0 0] [lindex [lsort -real [dict get $ratios min]] end]]
+
+# ----------------------------------------------------------------------------
+# Output arcs at the corner's own bound
+# ----------------------------------------------------------------------------
+# write_timing_model gives each output one clock-to-output table, which the
+# level above reads for setup and hold alike. In top route 18 the fast view
+# put u_slice_6/out_data[208] at 193.8 ps from the slice's clock pin, derated,
+# where the slice's own earliest path reads 182.6 ps, so the top's hold into
+# u_lanes/merge_beat[0][208] passed at +2.5 ps and missed flat at -9.0 ps.
+# Each table is moved so that at the SDC's output load it gives the plain
+# arrival of the output: the earliest in the fast view, which times hold,
+# the latest in the slow and typical views, which time setup.
+proc table_at {index values load} {
+  if {[llength $index] != [llength $values] || [llength $index] < 2} {
+    return ""
+  }
+  set last [expr {[llength $index] - 1}]
+  set at 0
+  while {$at < $last - 1 && $load > [lindex $index [expr {$at + 1}]]} {
+    incr at
+  }
+  set x0 [lindex $index $at]
+  set x1 [lindex $index [expr {$at + 1}]]
+  set y0 [lindex $values $at]
+  set y1 [lindex $values [expr {$at + 1}]]
+  return [expr {$y0 + ($y1 - $y0) * ($load - $x0) / ($x1 - $x0)}]
+}
+# The arrival from the arc's clock alone, with the derates now unset
+proc clock_arrival {clock port edge side} {
+  set ends [find_timing_paths -from $clock -${edge}_to $port -path_delay $side]
+  if {[llength $ends] == 0} {
+    return ""
+  }
+  return [sta::time_sta_ui [[lindex $ends 0] data_arrival_time]]
+}
+set side [expr {$corner eq "fast" ? "min" : "max"}]
+set channel [open $view]
+set lines [split [read $channel] "\n"]
+close $channel
+set pin ""
+set output 0
+set arc ""
+set table ""
+set index {}
+set shifted 0
+set shifts {}
+set text {}
+foreach line $lines {
+  if {[regexp {^\s*pin\("?([^")]+)"?\)} $line -> pin]} {
+    set output [expr {[get_ports -quiet $pin] ne "" && [get_property [get_ports $pin] direction] eq "output"}]
+    set arc ""
+  } elseif {[regexp {related_pin : "([^"]+)";} $line -> related]} {
+  } elseif {[regexp {timing_type : (\w+);} $line -> arc]} {
+  } elseif {[regexp {^\s*cell_(rise|fall)\s*\(} $line -> table]} {
+    set index {}
+  } elseif {$output && $arc eq "rising_edge" && $table ne ""
+            && [regexp {index_1\("([^"]*)"\)} $line -> list]} {
+    set index [split [string map {" " ""} $list] ","]
+  } elseif {$output && $arc eq "rising_edge" && $table ne ""
+            && [regexp {^(\s*values\(")([^"]*)("\).*)$} $line -> head list tail]} {
+    set values [split [string map {" " ""} $list] ","]
+    set port [get_ports $pin]
+    set load [expr {([sta::port_ext_pin_cap $port max] + [sta::port_ext_wire_cap $port max]) * 1e15}]
+    set at [table_at $index $values $load]
+    if {![dict exists $clock_of $related]} {
+      utl::error FLW 1070 "$pin in $view has a clock arc from $related, which carries no clock."
+    }
+    set bound [clock_arrival [dict get $clock_of $related] $port $table $side]
+    if {$at eq "" || $bound eq ""} {
+      utl::error FLW 1067 "cell_$table of $pin in $view has no one-dimensional table or no $side arrival to move it to."
+    }
+    set move [expr {$bound - $at}]
+    set line "$head[join [lmap value $values {format %.5f [expr {$value + $move}]}] ", "]$tail"
+    lappend shifts $move
+    incr shifted
+    set table ""
+  }
+  lappend text $line
+}
+if {$shifted == 0} {
+  utl::error FLW 1068 "No output arc of $view was moved to its $side arrival."
+}
+set channel [open $view w]
+puts -nonewline $channel [join $text "\n"]
+close $channel
+set shifts [lsort -real $shifts]
+utl::info FLW 1069 [format "Moved %d output tables of %s to their %s arrival by %.2f to %.2f ps." \
+  $shifted $view $side [lindex $shifts 0] [lindex $shifts end]]
 
 # Before the clock tree each clock gate drives hundreds of flops, and the
 # model's max_clock_tree_path comes to about 1 ns. The top, with ideal
