@@ -127,8 +127,13 @@ $(call flow_results,$(1))/5_3_fillcell.odb: $(call flow_results,$(1))/5_1_grt.od
 # The routed database after the threshold-voltage swap (flow/lib/eco.tcl)
 # and the hold buffers (flow/lib/eco_hold.tcl, in up to three rounds), each
 # round followed by the route of every net where the round asked for it
-# (flow/lib/eco_reroute.tcl)
-$(call flow_results,$(1))/5_route.odb: $(call flow_stamps,$(1))/eco.sum $(call flow_results,$(1))/5_3_fillcell.odb
+# (flow/lib/eco_reroute.tcl). The rounds write 5_route.odb as they go, so
+# the recipe's end is a stamp of its own: a recipe stopped part way leaves
+# none, and the next make runs it again from its first step. Top route 18
+# was stopped in its second round, and its 5_route.odb would have been
+# taken as finished.
+$(call flow_stamps,$(1))/eco.done: $(call flow_stamps,$(1))/eco.sum $(call flow_results,$(1))/5_3_fillcell.odb
+	rm -f $$@
 	$$(call flow_run,$(1),flow/lib/eco.tcl,5_3_fillcell)
 	$$(call flow_run,$(1),flow/lib/eco_apply.tcl,5_3_fillcell)
 	$$(call flow_run,$(1),flow/lib/eco_hold.tcl,5_4_eco_swap)
@@ -138,8 +143,9 @@ $(call flow_results,$(1))/5_route.odb: $(call flow_stamps,$(1))/eco.sum $(call f
 	$$(call flow_run,$(1),flow/lib/eco_hold.tcl,5_route_3) FLOW_ECO_HOLD_ROUND=3
 	$$(call flow_run,$(1),flow/lib/eco_reroute.tcl,5_route_3)
 	$$(call flow_orfs,$(1)) do-5_route.sdc
+	touch $$@
 
-$(call flow_results,$(1))/6_final.odb: $(call flow_stamps,$(1))/final.sum $(call flow_results,$(1))/5_route.odb
+$(call flow_results,$(1))/6_final.odb: $(call flow_stamps,$(1))/final.sum $(call flow_stamps,$(1))/eco.done
 	$$(call flow_orfs,$(1)) do-finish
 
 $(call flow_results,$(1))/6_final.gds: $(call flow_results,$(1))/6_final.odb
@@ -151,11 +157,15 @@ floorplan-$(1): $(call flow_results,$(1))/2_floorplan.odb
 place-$(1): $(call flow_results,$(1))/3_place.odb
 cts-$(1): $(call flow_results,$(1))/4_cts.odb
 grt-$(1): $(call flow_results,$(1))/5_1_grt.odb
-route-$(1): $(call flow_results,$(1))/5_route.odb
+route-$(1): $(call flow_stamps,$(1))/eco.done
 final-$(1): $(call flow_results,$(1))/6_final.gds
 
-# Abstract: LEF, and Liberty written one corner a session
-$(call flow_results,$(1))/$(1).lef: $(call flow_results,$(1))/$$(ABSTRACT_STAGE).odb flow/lib/abstract.tcl
+# Abstract: LEF, and Liberty written one corner a session. Its script is
+# taken by content, so a fresh checkout does not write the views again.
+$(call flow_stamps,$(1))/abstract.sum: FORCE
+	$$(call flow_sum,abstract,flow/lib/abstract.tcl)
+
+$(call flow_results,$(1))/$(1).lef: $(call flow_stamps,$(1))/abstract.sum $(call flow_results,$(1))/$$(ABSTRACT_STAGE).odb
 	$$(foreach corner,slow typical fast,$$(call flow_run,$(1),flow/lib/abstract.tcl,$$(ABSTRACT_STAGE)) CORNERS=$$(corner) RUN_LOG_NAME_STEM=abstract_$$(corner) &&) true
 
 .PHONY: abstract-$(1)
