@@ -47,6 +47,7 @@ Record                 Level  Stage reached       Cells   WNS (ps)  TNS (ps)  Ho
 ``rbu_top_route_15``   top    ECO, GDS, signoff   53,395  +6.0      0         passes     11        0    8,529
 ``rbu_top_route_16``   top    ECO, GDS, signoff   53,380  +9.2      0         passes     11        0    8,528
 ``rbu_top_route_17``   top    hold ECO round 3    -       -10.4     -         -12.4      24        0    -
+``rbu_top_route_18``   top    ECO, GDS, signoff   57,736  +8.3      0         -19.3      23        0    8,542
 =====================  =====  ==================  ======  ========  ========  =========  ========  ===  ==========
 
 Area is standard-cell area without the SRAMs or slices. Overflow is the
@@ -126,6 +127,12 @@ third round; its slack and hold are the flow's figures before that round,
 on the extraction after the second round's route of every net, and not
 signoff's, and its DRC column is that route (record
 ``rbu_top_route_17``).
+Top route 18 is ``make signoff`` on fresh clones at commits 1fbddf6 and
+6620a83, in two parts on one build folder, judged again by
+``signoff run --record`` at both levels. Its hold column is shift mode's
+on the resets at FF; func hold is +2.0 ps. Its cell count holds the ECO's
+buffers (taps, fill and SRAMs aside), and its DRC column is the third
+round's route of the changed nets (record ``rbu_top_route_18``).
 
 2 Other records
 ===============
