@@ -9,15 +9,15 @@ Erica-RBU is delivered as the hardened top level ``rbu_top``, which holds
 eight copies of the hardened partition ``rbu_slice`` and 32
 ``fakeram_256x64`` SRAM macros of the ASAP7 kit. Its ports, registers and
 their timing are given in Erica-RBU Ports, Registers and Timing, and its
-design, floorplan and clocking in Erica-RBU Specification. Both levels are
-routed to GDS from the RTL of commit 4d43e13, whose ports are kept off
-clock gate enables (Erica-RBU Specification, sections 2.10 and 9.1). The
-slice is signed off (Slice Route Run 4). The top (Top Route Run 6) is not,
-and its open items and their figures stand in ``signoff/pending`` and in
-the README. Its LVS finds three shorts at L1 pins, so its GDS is not fit
-for integration. The L1 unit makes at most one request and one response
-handshake every second cycle, and the slice loads its descriptor a cycle
-after ``desc_valid`` (Erica-RBU Ports, Registers and Timing).
+design, floorplan and clocking in Erica-RBU Specification. The newest
+layout of both levels is the one that ``make signoff`` built in Top Route
+Run 18. Its slice is signed off. Its top is not: hold in shift mode on the
+reset inputs and the port registers' clock spread miss, and flat timing
+misses hold at FF. Those items and their figures stand in
+``signoff/pending`` and in the README. The L1 unit makes at most one
+request and one response handshake every second cycle, and the slice
+loads its descriptor a cycle after ``desc_valid`` (Erica-RBU Ports,
+Registers and Timing).
 
 1.1 Views
 ---------
@@ -86,6 +86,29 @@ reproduces them exactly. The kit models the SRAM macro at one
 typical corner only (0.7 V, 25 C), with a 10% derate in the slice's
 constraints, so every arc that passes through an SRAM is an estimate.
 
+Each setup and hold value counts from the pin. The SDC's ``BUFx4``
+driving cell on the data inputs stands for the driver of the level above,
+which that level times itself, so its delay is taken out of each value,
+as the earliest arrival at the port's first pins. Its slew stays: each
+value is a scalar taken at the slew that the ``BUFx4`` gives the pin's
+load. Where the level above drives a pin more slowly, up to the view's
+limit of 100 ps, the first cell inside is slower than the view assumes.
+
+Each output has one clock-to-output table, which the level above reads
+for setup and for hold. Each table is moved so that at the SDC's output
+load (5 fF) it gives the output's arrival without derates: the latest in
+the slow and typical views and the earliest in the fast view. The fast
+view therefore times hold at FF and is optimistic for setup there, and
+the slow view times setup at SS. The flow reports the move of each view
+(FLW-1069).
+
+The top's reset inputs ``rst_n`` and ``rst_reg_n`` are bounded in the SDC
+by ``set_max_delay -ignore_clock_latency`` with no hold check. The timing
+model holds no such bound: it gives their setup as that of a plain input
+of the clock, at its synchronizer's first register, less the clock's
+latency, and no hold value. Their derate is taken on the same timing. The
+SDC views keep the bound.
+
 Each SDC view holds the committed constraints of its mode as the final
 netlist needs them: every clock propagated, every name as in the netlist,
 and each port budget's reference register written out as a pin. The clock
@@ -115,13 +138,22 @@ and ``scripts/check_view_timing.tcl`` run on every call.
 - The GDS has the block as its top cell, with the LEF's outline.
 - Every setup and hold value of the slow and fast Liberty views agrees
   within 2 ps with the same check timed at its port in the level's derated
-  session (``scripts/check_view_timing.tcl``).
+  session, from the port's first pins, and each clock-to-output table at
+  the SDC's output load within 2 ps with the output's arrival without
+  derates, the latest in the slow view and the earliest in the fast view
+  (``scripts/check_view_timing.tcl``).
 
 The checks were seen to fail on a missing database, an emptied Liberty
 view and a Liberty view with one pin removed (record ``views_1``). The
 timing check failed on all 3,008 setup and hold values of a slow slice view
 written without the derates, on the slice's clock tree stage (worst
-33.3 ps on ``rst_n``).
+33.3 ps on ``rst_n``). On the views of Top Route Run 18, written with the
+driving cell in the values and the output tables as written, it failed on
+the top's reset inputs (``rst_n`` at SS: -304.3 ps in the view against
+180.6 ps under the bound), and then on 3,239 of the slice's 3,610 values
+and tables at SS (worst 22.2 ps, ``desc_data[105]`` setup) and 2,606 at FF
+(worst 16.3 ps, the ``pkt_rays[0]`` table). The views written from the same
+databases since pass (record ``rbu_top_route_18``).
 
 1.3 Sizes and clock figures
 ---------------------------

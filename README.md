@@ -8,10 +8,10 @@ bin as one packet (two header beats, then the rays) on one of two 256-bit
 output ports. The top level `rbu_top` holds eight copies of the hardened
 partition `rbu_slice`, each with four `fakeram_256x64` SRAMs.
 
-![rbu_top routed](runs/rbu_top_route_16.png)
+![rbu_top routed](runs/rbu_top_route_18.png)
 
-The picture is the routed `rbu_top` of top route 16 (record
-`rbu_top_route_16`): eight slices in two rows facing the spine, with the
+The picture is the routed `rbu_top` of top route 18 (record
+`rbu_top_route_18`): eight slices in two rows facing the spine, with the
 input crossbar at the west end, the L1 unit and register block at the
 centre and the output lanes at the east end.
 
@@ -20,72 +20,74 @@ centre and the output lanes at the east end.
 The design is not signed off. Every miss stands in `signoff/pending` with
 its figure and cause.
 
-- **Slice.** `rbu_slice` is signed off: `signoff run --record` gave
-  SIGNOFF PASS with 27 checks on the layout that `make` builds (setup
-  +13.0 ps at SS, hold +3.8 ps at FF, 52.9% utilization, 0.25% IR drop).
-- **Top, latest layout.** The newest routed top is top route 16 (record
-  `rbu_top_route_16`). Its signoff run (`--record`, commit b1dd4da) ended
-  with SIGNOFF OPEN, every check passed and only the throughput goal open.
-  Two things weaken those figures.
-  - Route 16 was not built by one `make`. Its build folder was a copy of
-    route 15's, which holds route 13's placement, tree, route and
-    threshold-voltage stage. The request for the second hold round's
-    route of every net was written by hand, a restart of the ECO recipe
-    was stopped, `5_route.odb` was touched and the stamps were made
-    before the third round. A `make` of the ECO from the swap stage has
-    not been run.
-  - The slices' Liberty views that its signoff read gave setup and hold
-    without on-chip variation (record `views_2`). `make flat-sta`, which
-    times the slices' own netlists, missed setup by 5.0 ps on the
-    crossbar's paths into slice 3, which the top alone passed by 15.3 ps.
-- **Views.** Since commit 1fbddf6 every setup and hold value of the
-  Liberty views carries the 5% variation, and `make views` holds each one
-  to the derated design within 2 ps (Erica-RBU Integration Notes,
-  section 1). No top has been laid out and signed off on those views yet.
-  Top route 17, `make signoff` on a fresh clone with views whose checks
-  carried the variation, was stopped in its hold ECO: after the first
-  round setup stood at -114.0 ps and hold at -14.1 ps on the flow's
-  extraction, on a clock tree 26.6 ps later at the port registers than
-  route 16's (record `rbu_top_route_17`). A `make signoff` on a fresh
-  clone of commit 1fbddf6 has not finished.
-- **Power.** Idle and quarter-rate power miss their targets (route 16:
-  15.4% and 61.5% against 15% and 40%), with the full load taken from
-  the bench's earlier window in the start-up.
+- **Newest layout.** Top route 18 was built by `make signoff` from fresh
+  clones at commits 1fbddf6 and 6620a83, in two parts on one build folder
+  (record `rbu_top_route_18`). Two things were done by hand between the
+  parts: the stopped first part's `5_route.odb`, `5_eco_hold.spef` and
+  `5_eco_reroute.txt` were moved out of the build folder, so that the ECO
+  ran again from its first step, and the slice's three views were written
+  again by date, byte for byte as before. That `make signoff` ended with
+  3 of 8 steps passed. Both levels were then judged again by
+  `signoff run --record` on the same build folder, which gave the figures
+  below.
+- **Slice.** `rbu_slice` is signed off: SIGNOFF PASS with 27 checks (setup
+  +13.0 ps at SS, hold +3.8 ps at FF, 0.32% IR drop, 18.41 mW on the
+  workload).
+- **Top.** `rbu_top` is not signed off: SIGNOFF OPEN with 25 checks
+  passed, and slack, clocks and the throughput goal open on their rows.
+  - Func setup +8.3 ps at SS and hold +2.0 ps at FF pass.
+  - Shift-mode hold misses on the resets: `rst_n` into the reset tree's
+    three registers, -19.3 ps at FF.
+  - Port registers reach 75.5 ps after their mean clock arrival at SS,
+    against 44.4 ps. They are the port FIFOs' control and header
+    registers, below register groups on a late branch of the tree, where
+    no clock gate stands for the ECO's clock repair.
+  - IR drop, routing, DRC, LVS and power pass.
+- **Flat timing.** `make flat-sta` passes func setup (+15.8 ps at SS). It
+  misses hold at FF on 408 top registers (-9.3 ps), and clock insertion
+  (594.5 ps) and skew (127.9 ps).
+- **Views.** The views that route 18 was laid out on held the SDC's input
+  driving cell in every setup and hold value, and gave each output's latest
+  path in the fast view. Through a slice's pins the top's signoff and flat
+  timing therefore read 12.4 ps apart on setup and 11.5 ps on hold.
+  Commit bf96d72 mends both, and `make views` holds every value and output
+  table to the level's own timing within 2 ps (Erica-RBU Integration
+  Notes, section 1.1). No top has been laid out on those views yet.
+- **Power.** Idle and quarter-rate power miss their targets: 17.5% and
+  67.2% against 15% and 40%, on the settled full load (82.06 mW, both
+  levels' standard cells, flat).
 - **Throughput.** `rays_per_cycle` is 1.540 against the goal of 2.0,
   over 40,000 cycles after the first 16,000 rays (record
   `throughput_window`). Two 256-bit ports with two header beats for each
   16-ray bin bound it at 1.78 (Erica-RBU Specification, section 2.9).
 
-The last `make signoff` on a fresh clone that ran to its end was release
-1.0 (commit fbd2ac2, record `release_1`). Its top failed setup, hold and
-LVS, and it predates every change above.
-
 ## Targets
 
-The table gives each target of the specification against top route 16,
-the newest routed top, and the slice that `make` builds. The top's
-figures rest on the steps run by hand that the status above lists, and
-its signoff timed the slices on views without on-chip variation in their
-checks. SRAM figures rest on the typical-only `fakeram_256x64` views, so
-they are estimates.
+The table gives each target of the specification against top route 18
+and its slice, as `make signoff` built them (status above). The signoff
+figures come from the `signoff run --record` of both levels on that build
+folder, the others from the `make signoff` run's own steps. The top's
+signoff timed the slices on views that held the input driving cell and
+the latest clock-to-output path (status, Views). SRAM figures rest on the
+typical-only `fakeram_256x64` views, so they are estimates.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
 | Core clock, slice, routed, SS | 888.88 ps | WNS +13.0 ps, hold +3.8 ps at FF, SIGNOFF PASS (27 checks) | slice signoff `--record` |
-| Core clock, top, routed, SS | 888.88 ps | setup +9.2 ps, hold +2.1 ps at FF, both modes; flat with the slices' netlists: setup -5.0 ps on 8 endpoints (open), hold +2.1 ps at FF in both modes | top signoff `--record` at b1dd4da, `make flat-sta` |
+| Core clock, top, routed, SS | 888.88 ps | func: setup +8.3 ps, hold +2.0 ps at FF; shift: hold -19.3 ps at FF on 3 reset endpoints (open); flat with the slices' netlists: setup +15.8 ps, hold -9.3 ps at FF on 408 endpoints (open) | top signoff `--record`, `make flat-sta` |
 | Register clock | 5 ns | passes, in the top's signoff over both clocks | top signoff |
-| Clock insertion, slice | 350 ps | 280.0 ps latest, flat (SS) | `make targets` (clock) |
-| Clock insertion, top | 590 ps | 556.5 ps, flat (SS) | `make targets` (clock), `make flat-sta` |
-| Clock skew | 100 ps | 98.2 ps flat over both levels (SS); port registers 37.3 ps | `make flat-sta`, top signoff |
-| SLVT share | at most 25% | slice 13.9%, top 16.0% | `make targets` (slvt) |
+| Clock insertion, slice | 350 ps | 280.1 ps latest, flat (SS) | `make targets` (clock) |
+| Clock insertion, top | 590 ps | 594.5 ps, flat (SS) (open) | `make targets` (clock), `make flat-sta` |
+| Clock skew | 100 ps | 127.9 ps flat over both levels (SS) (open); port registers 75.5 ps against 44.4 ps (open) | `make flat-sta`, top signoff |
+| SLVT share | at most 25% | slice 13.9%, top 15.2% | `make targets` (slvt) |
 | Partition utilization | 53% | 52.9% routed | `make targets` (utilization) |
 | Channel width | at most 12 um | 11.952 um | `make targets` (channels) |
 | Flops behind clock gates | at least 92% | 99.2% flat | `make targets` (gating) |
 | SRAM enabled only with an access | none | held by the RTL assertion in every bench run | signoff bench |
 | Header latency | 9 cycles | 7 cycles | signoff bench, `make targets` (bench) |
 | Throughput `rays_per_cycle` | 2.0 | 1.540 over 40,000 cycles after the first 16,000 rays, bounded by 1.78 (open); mean of seeds 1 to 100: 1.551 | `make bench` at a8835d6, `test=workload +seed=1` |
-| Idle and quarter-rate power | 15% and 40% of full load | both levels' standard cells, flat: idle 15.4% (13.92 of 90.66 mW), quarter rate 61.5% (55.80 mW), both open; full load from the bench's earlier window (2,000 cycles after 2,000 rays) | `make targets` (power) |
-| Static IR drop | 3% per rail (0.4% slice, 1.5% top) | top 1.13% VDD, 1.16% VSS; both levels summed and scaled by 1.25 x 2.0 / 1.641: 2.106% VDD, 2.134% VSS (pass); by the factor of the new rate (1.623) they come to 2.24% and 2.27%, computed and not run | signoff `ir`, `make targets` (ir) |
+| Idle and quarter-rate power | 15% and 40% of full load | both levels' standard cells, flat: idle 17.5% (14.33 of 82.06 mW), quarter rate 67.2% (55.17 mW), both open; full load on the settled window of the workload | `make targets` (power) |
+| Static IR drop | 3% per rail (0.4% slice, 1.5% top) | slice 0.32% VDD, 0.30% VSS; top 0.89% VDD, 0.94% VSS; both levels summed and scaled by 1.25 x 2.0 / 1.540 = 1.623: 1.961% VDD, 2.016% VSS (pass) | signoff `ir`, `make targets` (ir) |
 | Mutants | 26 of 30, 14 of 20 | top 26 and 19, slice 27 and 19 | signoff mutants |
 | Coverage | 90% lines and branches | top 99.8% and 99.6%, slice 99.6% and 99.6% | signoff coverage, in CI |
 
@@ -122,7 +124,7 @@ packages it uses and fails if one of these tools is missing.
 | `make bench-store` | the workload on the single SRAM port and on an ideal store, seeds 1 to 200 (`runs/single_port.rst`) |
 | `make place` | synthesis, floorplan and placement of both levels |
 | `make final` | both levels to GDS, with an ECO stage on each routed database (threshold-voltage swaps for setup and slew, then hold buffers) and the slice's abstract (LEF and a timing view for each corner) between them |
-| `make views` | the hand-off views of both levels from their final results, without running the flow: GDS, LEF, Liberty at three corners, netlists, SPEF, SDC of each mode and a pin map, under `build/views/`, checked, and each Liberty view's setup and hold values held to the derated design (`doc/integration.rst`) |
+| `make views` | the hand-off views of both levels from their final results, without running the flow: GDS, LEF, Liberty at three corners, netlists, SPEF, SDC of each mode and a pin map, under `build/views/`, checked: each Liberty view's setup and hold values held to the derated design from the pin, and its output tables to the level's own arrivals (Erica-RBU Integration Notes, section 1.2) |
 | `make signoff` | `make final`, then side by side `make views`, a full `signoff run` of each level, flat timing, the scan shift simulation, the four-state check and the target checks, each step's output in `build/signoff/steps/`, with a summary of each step |
 | `make flat-sta` | flat timing of the top with its eight slices, setup and hold in both modes at SS and FF |
 | `make scan-shift` | scan shift simulation through every chain of both levels on the final netlists |
