@@ -207,8 +207,9 @@ views (15:37 to 15:38) and the top's stages from floorplan to
 ``5_1_grt`` in that build folder. The top's routed, ECO and final
 databases, its SPEF and GDS and both signoff runs' reports are those of
 route 18: the top's run had read the slice views in its timing checks,
-which ended at 14:53. The picture was drawn from a copy of the final
-database taken before.
+which ended at 14:53. The picture ``rbu_top_route_18.png`` was drawn by
+``flow/lib/picture.py`` from the boxes that ``flow/lib/report.tcl`` lists,
+read from a copy of the final database taken before.
 
 6 Misses
 ========
