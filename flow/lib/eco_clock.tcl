@@ -73,6 +73,25 @@ proc eco_clock_port_registers {clock} {
 # The clock gate above a register's clock pin through buffers alone, and
 # the buffers on the way: {gate buffers}, or {} where an inverter or any
 # other cell stands between them
+# FLOW_ECO_CLOCK_GROUPS names, as a glob, the buffers at the root of the
+# tree stage's register groups (flow/rbu_top/clock.tcl), which are driven
+# flat like a gate and become FLOW_ECO_CLOCK_GROUP_CELL. No clock gate
+# stands above an ungated register, so without them the repair passed by
+# the 31 port FIFO control and header registers later than the window in
+# top route 18 (FLW-1003), each below a BUFx4 and two levels of BUFx12, and
+# signoff read them up to 75.5 ps after the port registers' mean at SS.
+set eco_clock_groups [expr {[info exists ::env(FLOW_ECO_CLOCK_GROUPS)] ? $::env(FLOW_ECO_CLOCK_GROUPS) : ""}]
+
+# A gate's or a group root's clock output
+proc eco_clock_output {inst} {
+  foreach iterm [$inst getITerms] {
+    if {[$iterm isOutputSignal]} {
+      return $iterm
+    }
+  }
+  utl::error FLW 1071 "Clock ECO: [$inst getName] has no output."
+}
+
 proc eco_clock_gate_of {clock_pin} {
   set block [ord::get_db_block]
   set iterm [sta::sta_to_db_pin $clock_pin]
@@ -84,7 +103,8 @@ proc eco_clock_gate_of {clock_pin} {
     }
     set inst [$driver getInst]
     set master [[$inst getMaster] getName]
-    if {[string match ICG* $master]} {
+    if {[string match ICG* $master]
+        || ($::eco_clock_groups ne "" && [string match $::eco_clock_groups [$inst getName]])} {
       return [list $inst]
     }
     if {![string match BUF* $master]} {
@@ -99,7 +119,7 @@ proc eco_clock_gate_of {clock_pin} {
 proc eco_clock_below {gate} {
   set buffers {}
   set sinks {}
-  set nets [list [[$gate findITerm GCLK] getNet]]
+  set nets [list [[eco_clock_output $gate] getNet]]
   while {[llength $nets]} {
     set net [lindex $nets 0]
     set nets [lrange $nets 1 end]
@@ -251,7 +271,9 @@ proc eco_clock_flatten {gate_names cell {limit 0}} {
     if {[llength $buffers] == 0} {
       continue
     }
-    set net [[$gate findITerm GCLK] getNet]
+    set output_term [eco_clock_output $gate]
+    set output_name [[$output_term getMTerm] getName]
+    set net [$output_term getNet]
     set wire [$net getWire]
     if {$wire ne "NULL"} {
       odb::dbWire_destroy $wire
@@ -275,7 +297,14 @@ proc eco_clock_flatten {gate_names cell {limit 0}} {
     if {![regexp {(_ASAP7_75t_[A-Z]+)$} $master -> suffix]} {
       utl::error FLW 1006 "Clock ECO: gate $gate_name is a $master, not a cell of the kit's libraries."
     }
-    set target [regsub {_ASAP7_75t_[A-Z]+$} $cell $suffix]
+    set gate_cell $cell
+    if {![string match ICG* $master]} {
+      if {![info exists ::env(FLOW_ECO_CLOCK_GROUP_CELL)]} {
+        utl::error FLW 1072 "Clock ECO: group root $gate_name is late, and FLOW_ECO_CLOCK_GROUP_CELL is not set."
+      }
+      set gate_cell $::env(FLOW_ECO_CLOCK_GROUP_CELL)
+    }
+    set target [regsub {_ASAP7_75t_[A-Z]+$} $gate_cell $suffix]
     if {[[ord::get_db] findMaster $target] eq "NULL"} {
       utl::error FLW 1007 "Clock ECO: no master $target for gate $gate_name."
     }
@@ -301,7 +330,13 @@ proc eco_clock_flatten {gate_names cell {limit 0}} {
       if {$copy eq "NULL"} {
         utl::error FLW 1021 "Clock ECO: copy $part of gate $gate_name could not be made."
       }
-      foreach terminal {CLK ENA SE} {
+      set terminals {}
+      foreach iterm [$gate getITerms] {
+        if {[$iterm isInputSignal]} {
+          lappend terminals [[$iterm getMTerm] getName]
+        }
+      }
+      foreach terminal $terminals {
         set input [[$gate findITerm $terminal] getNet]
         if {$input eq "NULL"} {
           utl::error FLW 1022 "Clock ECO: gate $gate_name has no net on $terminal to copy."
@@ -310,7 +345,7 @@ proc eco_clock_flatten {gate_names cell {limit 0}} {
       }
       set output [odb::dbNet_create $block "${gate_name}_part${part}_gclk"]
       $output setSigType CLOCK
-      [$copy findITerm GCLK] connect $output
+      [$copy findITerm $output_name] connect $output
       foreach sink $group {
         $sink disconnect
         $sink connect $output

@@ -95,6 +95,23 @@ export FLOW_ECO_CLOCK_LATEST = 545
 export FLOW_ECO_CLOCK_GATE_CELL = ICGx5_ASAP7_75t_SL
 export FLOW_ECO_CLOCK_GATE_FANOUT = 18
 
+# The register groups of the tree stage are driven flat like gates, their
+# root a BUFx12f in its own threshold voltage. In top route 18 the port
+# FIFOs' control and header registers hung below groups 42 and 48, a BUFx4
+# and two levels of BUFx12 each, up to 75.5 ps after the port registers'
+# mean at signoff's SS, where the repair, which found no gate above them,
+# had passed them by (flow/lib/eco_clock.tcl). On route 18's swap stage
+# and its extraction the first round then takes 24 gates and group roots
+# for the port registers (16 before) and 98 for the 545 ps bound, 9 of them
+# group roots of 4 to 8 registers under three buffers. The change that
+# this makes in the placement estimate, added to the extraction's figures,
+# takes u_lanes/u_port_fifo_1/out_data[257] from 608.5 to 561.5 ps and
+# u_lanes/u_port_fifo_0/write_pointer[2] from 580.8 to 540.5 ps, against
+# a port register mean of 508.5 ps; these figures come before the round's
+# hold repair and route.
+export FLOW_ECO_CLOCK_GROUPS = flow_register_group_*
+export FLOW_ECO_CLOCK_GROUP_CELL = BUFx12f_ASAP7_75t_SL
+
 # Nets over the slew limit after sizing with more than 8 loads have their
 # loads split by place into groups of at most 8, each behind a BUFx4f at
 # its middle, and a net from an input port gets such a buffer at its pin.
