@@ -294,4 +294,12 @@ cell out, ``ray_data[0]``'s setup in the slow view is -38.3 ps, against
 - Commit 631f9b4 takes the resets 40 ps before their reference in the hold
   repair; commit be32c01 ends the ECO recipe in a stamp of its own and
   takes the abstract's script by content. Neither has run on a layout.
-- The port registers below register groups have no repair.
+- Commit 6df0802 drives the roots of late register groups flat in the
+  clock repair, like gates, for the port registers of section 6. A probe
+  of the first round's clock step on this route's swap stage and its
+  extraction took 24 gates and group roots for the port registers (16
+  before); the change that it made in the placement estimate, added to
+  the extraction's figures, moved ``u_lanes/u_port_fifo_1/out_data[257]``
+  from 608.5 to 561.5 ps and ``u_lanes/u_port_fifo_0/write_pointer[2]``
+  from 580.8 to 540.5 ps, against a port register mean of 508.5 ps. That
+  is before the round's hold repair and route, and no layout has run it.
