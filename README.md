@@ -42,6 +42,9 @@ its figure and cause.
     against 44.4 ps. They are the port FIFOs' control and header
     registers, below register groups on a late branch of the tree, where
     no clock gate stands for the ECO's clock repair.
+  - Since route 18 the hold repair takes the resets 40 ps before their
+    reference (commit 631f9b4), and its clock repair drives late register
+    groups flat like gates (commit 6df0802). No layout has run either.
   - IR drop, routing, DRC, LVS and power pass.
 - **Flat timing.** `make flat-sta` passes func setup (+15.8 ps at SS). It
   misses hold at FF on 408 top registers (-9.3 ps), and clock insertion
