@@ -92,15 +92,19 @@ which that level times itself, so its delay is taken out of each value,
 as the earliest arrival at the port's first pins. Its slew stays: each
 value is a scalar taken at the slew that the ``BUFx4`` gives the pin's
 load. Where the level above drives a pin more slowly, up to the view's
-limit of 100 ps, the first cell inside is slower than the view assumes.
+limit of 100 ps, the first cell inside is slower than the view assumes:
+on top route 19's swap stage the setup into a slice read 1.3 to 7.6 ps
+above flat timing (record ``rbu_top_route_19``).
 
 Each output has one clock-to-output table, which the level above reads
 for setup and for hold. Each table is moved so that at the SDC's output
 load (5 fF) it gives the output's arrival without derates: the latest in
 the slow and typical views and the earliest in the fast view. The fast
 view therefore times hold at FF and is optimistic for setup there, and
-the slow view times setup at SS. The flow reports the move of each view
-(FLW-1069).
+the slow view times setup at SS. Hold at SS and TT through an output
+reads the latest arrival, on the optimistic side: on top route 19's swap
+stage 11.8 ps above flat timing at SS (record ``rbu_top_route_19``). The
+flow reports the move of each view (FLW-1069).
 
 The top's reset inputs ``rst_n`` and ``rst_reg_n`` are bounded in the SDC
 by ``set_max_delay -ignore_clock_latency`` with no hold check. The timing
