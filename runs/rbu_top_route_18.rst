@@ -13,8 +13,8 @@ parts:
 
 - **Part 1**, a fresh clone at commit 1fbddf6 with an empty build folder,
   started at 21:12:45. It built the slice (GDS and views at 22:24) and
-  the top to the hold ECO's second round, and was stopped by the end of
-  the session during that round's route of every net.
+  the top to the hold ECO's second round, and was stopped during that
+  round's route of every net.
 - **Part 2**, a fresh clone at commit 6620a83, which changes no input of
   the flow after 1fbddf6, ran ``make signoff`` again at 03:52:45 on the
   same build folder. The stages up to the route and fill stage were up to
