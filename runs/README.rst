@@ -48,7 +48,7 @@ Record                 Level  Stage reached       Cells   WNS (ps)  TNS (ps)  Ho
 ``rbu_top_route_16``   top    ECO, GDS, signoff   53,380  +9.2      0         passes     11        0    8,528
 ``rbu_top_route_17``   top    hold ECO round 3    -       -10.4     -         -12.4      24        0    -
 ``rbu_top_route_18``   top    ECO, GDS, signoff   57,736  +8.3      0         -19.3      23        0    8,542
-``rbu_top_route_19``   top    hold ECO round 1    -       -34.2     -         -21.3      25        0    -
+``rbu_top_route_19``   top    hold ECO round 1    -       -58.6     -         -6.9       25        0    -
 =====================  =====  ==================  ======  ========  ========  =========  ========  ===  ==========
 
 Area is standard-cell area without the SRAMs or slices. Overflow is the
@@ -136,9 +136,10 @@ buffers (taps, fill and SRAMs aside), and its DRC column is the third
 round's route of the changed nets (record ``rbu_top_route_18``).
 Top route 19 is ``make signoff`` in a fresh clone at commit 631f9b4 with
 an empty build folder, on the slice views of commit bf96d72. It had
-reached its first hold round when its record was written; its slack and
-hold are the flow's figures after the threshold-voltage ECO, before any
-hold repair, and its DRC column is the detailed route (record
+reached its second hold round when its record was written; its slack and
+hold are the flow's figures after the first round, before that round's
+route, with the ECO's inputs 25 ps late, and its DRC column is the
+detailed route (record
 ``rbu_top_route_19``).
 
 2 Other records

@@ -46,7 +46,8 @@ detailed route               18:38        31,943, 5,162, 3,678, 192, 32, 3,
                                           1, 1, 0 violations (45.1 min)
 threshold-voltage ECO        18:41        setup -47.9 to -34.2 ps, hold
                                           -21.3 ps (-55.7 to -42.4 ps)
-hold ECO round 1             (running)    see below
+hold ECO round 1             19:36        569 cells inserted, 108 resized
+hold ECO round 2             (running)    -
 ===========================  ===========  ==================================
 
 The global route's repair ended, as in route 18, on ``u_fetch/port_data``,
@@ -60,7 +61,11 @@ mean than route 18's, on the swap stage's extraction::
     [INFO FLW-0960] Before hold ECO round 1, slow: hold -75.8 ps, 40 endpoints below 2.0 ps; setup -49.1 ps.
     [INFO FLW-0960] Before hold ECO round 1, fast: hold -67.9 ps, 349 endpoints below 2.0 ps; setup 81.2 ps.
 
-Route 18 had read 376 port registers later than 30 ps after a mean of
+    [INFO FLW-0960] After hold ECO round 1, slow: hold 17.8 ps, 0 endpoints below 2.0 ps; setup -58.6 ps.
+    [INFO FLW-0960] After hold ECO round 1, fast: hold -6.9 ps, 40 endpoints below 2.0 ps; setup 87.7 ps.
+
+Round 2 was in its route of the changed nets at 20:00. Route 18 had
+read 376 port registers later than 30 ps after a mean of
 513.2 ps, below 16 gates, and 97 more gates beyond 545 ps. The ECO's setup
 figure takes every input 25 ps later than the top's SDC does.
 

@@ -56,7 +56,7 @@ its figure and cause.
   Commit bf96d72 mends both, and `make views` holds every value and output
   table to the level's own timing within 2 ps (Erica-RBU Integration
   Notes, section 1.1). Top route 19, `make signoff` on those views, had
-  reached its hold ECO when this was written (record `rbu_top_route_19`).
+  reached its second hold round when this was written (record `rbu_top_route_19`).
   On its swap stage, hold at FF through a slice output agrees with flat
   timing within 1 ps, setup into a slice reads up to 7.6 ps above flat,
   and hold at SS through a slice output 11.8 ps above flat.
