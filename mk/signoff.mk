@@ -9,8 +9,9 @@ SIGNOFF_THREADS_rbu_top   := 8
 
 # Every step runs even when another one fails, and the summary counts them.
 # After the build the steps run side by side, four at a time, each with its
-# output in steps/STEP.log; the targets wait for the top's signoff run,
-# whose bench logs they read. A level's signoff run is judged by its
+# output in steps/STEP.log; the top's signoff run waits for the slice's,
+# whose verdict its check of levels reads, and the targets wait for the
+# top's, whose bench logs they read. A level's signoff run is judged by its
 # verdict line: SIGNOFF OPEN exits 0 but leaves items on the pending list.
 SIGNOFF_STEPS := \
   build \
@@ -49,6 +50,8 @@ $(SIGNOFF_VERDICTS): $(SIGNOFF_OUT)/steps/%:
 
 $(addprefix $(SIGNOFF_OUT)/steps/,views signoff-rbu_slice signoff-rbu_top flat-sta scan-shift): $(SIGNOFF_OUT)/steps/build
 $(SIGNOFF_OUT)/steps/targets: $(SIGNOFF_OUT)/steps/signoff-rbu_top
+# The top's check of levels reads the slice's own run of the same GDS
+$(SIGNOFF_OUT)/steps/signoff-rbu_top: $(SIGNOFF_OUT)/steps/signoff-rbu_slice
 
 # The top's LEF and Liberty come with the views
 signoff-step-build:
