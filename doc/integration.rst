@@ -11,9 +11,9 @@ eight copies of the hardened partition ``rbu_slice`` and 32
 their timing are given in Erica-RBU Ports, Registers and Timing, and its
 design, floorplan and clocking in Erica-RBU Specification. The newest
 layout of both levels is the one that ``make signoff`` built in Top Route
-Run 18. Its slice is signed off. Its top is not: hold in shift mode on the
-reset inputs and the port registers' clock spread miss, and flat timing
-misses hold at FF. Those items and their figures stand in
+Run 19. Its slice is signed off. Its top is not: hold in shift mode on the
+reset inputs misses, and flat timing misses hold at FF and clock skew.
+Those items and their figures stand in
 ``signoff/pending`` and in the README. The L1 unit makes at most one
 request and one response handshake every second cycle, and the slice
 loads its descriptor a cycle after ``desc_valid`` (Erica-RBU Ports,

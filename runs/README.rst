@@ -48,7 +48,7 @@ Record                 Level  Stage reached       Cells   WNS (ps)  TNS (ps)  Ho
 ``rbu_top_route_16``   top    ECO, GDS, signoff   53,380  +9.2      0         passes     11        0    8,528
 ``rbu_top_route_17``   top    hold ECO round 3    -       -10.4     -         -12.4      24        0    -
 ``rbu_top_route_18``   top    ECO, GDS, signoff   57,736  +8.3      0         -19.3      23        0    8,542
-``rbu_top_route_19``   top    hold ECO round 1    -       -58.6     -         -6.9       25        0    -
+``rbu_top_route_19``   top    ECO, GDS, signoff   57,071  +11.2     0         -7.4       25        0    8,533
 =====================  =====  ==================  ======  ========  ========  =========  ========  ===  ==========
 
 Area is standard-cell area without the SRAMs or slices. Overflow is the
@@ -134,12 +134,13 @@ Top route 18 is ``make signoff`` on fresh clones at commits 1fbddf6 and
 on the resets at FF; func hold is +2.0 ps. Its cell count holds the ECO's
 buffers (taps, fill and SRAMs aside), and its DRC column is the third
 round's route of the changed nets (record ``rbu_top_route_18``).
-Top route 19 is ``make signoff`` in a fresh clone at commit 631f9b4 with
-an empty build folder, on the slice views of commit bf96d72. It had
-reached its second hold round when its record was written; its slack and
-hold are the flow's figures after the first round, before that round's
-route, with the ECO's inputs 25 ps late, and its DRC column is the
-detailed route (record
+Top route 19 is ``make signoff`` on the slice views of commit bf96d72, in
+two parts on one build folder: a fresh clone at commit 631f9b4 with an
+empty folder, stopped in the hold ECO, then a fresh clone at commit
+02b13ad, which ran the ECO again from its first step. Its figures are
+the top's ``signoff run --record`` on that folder; its hold column is
+shift mode's on the resets at FF, and func hold is +2.2 ps. Its DRC column
+is the third round's route of the changed nets (record
 ``rbu_top_route_19``).
 
 2 Other records

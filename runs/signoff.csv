@@ -179,16 +179,16 @@ rbu_top,bench_workload_rays_in_per_cycle,1.544
 rbu_top,bench_workload_sram_enable_fraction,0.385
 rbu_top,bench_workload_sram_enable_fraction_max,0.389
 rbu_top,bench_workload_start_ns,9288.8
-rbu_top,cell_area_um2,8542.26
+rbu_top,cell_area_um2,8533.31
 rbu_top,core_area_um2,154542
 rbu_top,die_area_um2,158168
 rbu_top,excepted_endpoints,1084
 rbu_top,exceptions,14
-rbu_top,hold_slack_ns,-0.019328
+rbu_top,hold_slack_ns,-0.007408
 rbu_top,max_delays_ns,0.88888
 rbu_top,period_ns,0.88888
-rbu_top,power_mw,181.052
-rbu_top,setup_slack_ns,0.008319
+rbu_top,power_mw,181.762
+rbu_top,setup_slack_ns,0.011161
 rbu_top,synth_cells,33642
-rbu_top,timed_endpoints,55290
-rbu_top,wire_length_um,1.47563e+06
+rbu_top,timed_endpoints,55174
+rbu_top,wire_length_um,1.47506e+06
