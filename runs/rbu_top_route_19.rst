@@ -275,3 +275,7 @@ The rows of ``signoff/pending`` hold each miss with its figure.
 - The disagreement between the views and flat timing that section 4
   gives (setup into a slice, hold at SS through a slice output) is not
   mended.
+- The top's IR drop in section 6 (1.35% VDD, worst in ``u_slice_7``, with
+  each slice at its own run's 18.41 mW) was not compared with route 18's
+  ``--record`` run on the same grid (0.89% VDD, record
+  ``rbu_top_route_18``, section 5); the difference is not explained.
