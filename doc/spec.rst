@@ -1152,64 +1152,28 @@ share of 0.249, with an SRAM enable fraction of 0.096.
 6.2 Measured power
 ------------------
 
-The table gives the power of each level at the three load points. It rests
-on the routed databases of Top Route Run 5 and Slice Route Run 3, with the
-activity of each bench run on those netlists at the typical corner, from
-``make targets-power`` at commit 6c1d64a and ``make
-targets-power-breakdown`` at commit accfa9a (Power Breakdown Run 1). The
-clock tree holds the clock buffers, the clock gates and the part of every
-register's power that its clock pin draws. A slice's figures are those of
-``u_slice_0``, and the flat figures count the top once and that slice eight
-times. SRAM power is 4 mW per macro times the bench's enable fraction
-(0.420 at full load, 0.101 at a quarter of the rate). The SRAM is modelled
-at the typical corner only, so the SRAM and total figures are estimates.
-These runs took full load from the 2,000-cycle window opened after 2,000
-rays, and the quarter rate as a quarter of that window's figure. The
-bench's window past the start-up (Erica-RBU Ports, Registers and Timing,
-section 8) has not yet run on a routed netlist.
+The table gives standard-cell power at the typical corner, flat over the
+top and its eight slices, at the load points of section 6.1. It comes from
+``make targets`` in the ``make signoff`` run of Top Route Run 19 at commit
+02b13ad, with each bench run on the routed netlists of both levels. Full
+load is the settled window of ``test=workload`` at seed 1, 40,000 cycles
+after the first 16,000 rays.
 
-=====  ===================  =====  =======  =======
-Level  Power (mW)           Idle   Quarter  Full
-=====  ===================  =====  =======  =======
-slice  clock tree           0.008  2.070    2.495
-slice  registers            0.016  0.290    0.967
-slice  combinational logic  0.059  0.520    1.818
-slice  standard cells       0.083  2.881    5.279
-slice  SRAM, estimate       0      1.616    6.720
-slice  total, estimate      0.083  4.497    11.999
-top    clock tree           2.094  4.450    10.718
-top    registers            0.516  1.519    3.670
-top    combinational logic  3.543  7.233    14.717
-top    standard cells       6.153  13.202   29.105
-top    total                6.153  13.202   29.105
-flat   clock tree           2.162  21.012   30.675
-flat   registers            0.643  3.841    11.407
-flat   combinational logic  4.013  11.396   29.258
-flat   standard cells       6.817  36.249   71.340
-flat   SRAM, estimate       0      12.928   53.760
-flat   total, estimate      6.817  49.177   125.100
-=====  ===================  =====  =======  =======
+============  ==========  ==================  ===========
+Load point    Power (mW)  Share of full load  Target
+============  ==========  ==================  ===========
+full load     82.80       100%
+quarter rate  54.95       66.4%               at most 40%
+idle          13.78       16.6%               at most 15%
+============  ==========  ==================  ===========
 
-The flat clock tree splits as follows.
-
-=====================  =====  =======  ======
-Clock tree, flat (mW)  Idle   Quarter  Full
-=====================  =====  =======  ======
-clock buffers          1.547  13.248   18.680
-clock gates            0.034  0.391    0.450
-register clock pins    0.581  7.372    11.545
-=====================  =====  =======  ======
-
-Idle standard-cell power is 9.6% of full load, within its 15%. At a quarter
-of the rate it is 50.8%, against 40%, so that target is open. The clock
-tree draws 21.0 of the 36.2 mW at a quarter of the rate and 68% of its
-full-load power. A slice's root gate stays open while any bin is OPEN, and
-at this rate every slice has open bins in every cycle, so the slice's own
-tree and its flip-flops without a local gate run as at full load. The
-gating change of section 4.3 came after these runs. Its effect is estimated
-in the run record at about 0.7 mW per slice and 0.12 mW in the tracker,
-which would give about 46% at a quarter of the rate, and it is measured
-only by the next routed run of both levels.
+Both targets are missed. At idle the top draws 13.09 mW and the eight
+slices 0.69 mW. This run has not been broken down by unit. Power Breakdown
+Run 2 did so for the idle run of Top Route Run 7, over the same 2,000 idle
+cycles. It put 5.65 mW of the top's idle power in the top's clock tree from
+the port to its clock gates and group buffers, which toggles in every
+cycle, and 4.20 mW in the input skid registers, which load the random data
+that the bench drives on a ray input while its valid is low.
 
 7 Test
 ======
